@@ -29,6 +29,8 @@ FORCE:
 
 include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/scan/scan.mk
+-include flow/checks/checks.mk
 
 # ---------------------------------------------------------------- pictures
 
@@ -69,7 +71,7 @@ ci-flow:
 	$(MAKE) $(CI_TARGETS)
 
 ci-function-top:
-	signoff run signoff/eec_top.toml -j 4 --only lock,design,bench,mutants --out build/signoff_ci/eec_top
+	signoff run signoff/eec_top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff_ci/eec_top
 
 ci-function-tile:
-	signoff run signoff/eec_tile.toml -j 2 --only lock,design,bench,mutants --out build/signoff_ci/eec_tile
+	signoff run signoff/eec_tile.toml -j 2 --only lock,design,bench,coverage,mutants --out build/signoff_ci/eec_tile

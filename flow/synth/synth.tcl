@@ -40,6 +40,11 @@ foreach module [split [string trim [expr {[info exists ::env(SYNTH_BLACKBOXES)] 
 read_slang {*}$slang_args {*}$::env(SYNTH_RTL)
 hierarchy -check -top $top
 
+# Keep the flops of signals marked keep
+# opt_merge joins equal flops unless the flop cell itself carries the attribute, and the front end puts it on the signal.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+$dff[Q]}
+
 # Coarse synthesis, then fix the hierarchy
 # Every unit keeps its own module, so ABC maps smaller problems and cells carry their unit's name.
 synth -top $top -run :fine

@@ -17,10 +17,13 @@ set_wire_rc -clock -layer M5
 
 # Build the tree from the clk pin through the stage gates
 # Clock buffers stay LVT like the flops, so the tree's delay tracks theirs across corners.
+# The clock-path slew limit and the smaller sink clusters hold clock pins under 60 ps at TT: with the
+# defaults, 4 pins of u_select/winner reached 75.5 ps (run tile-route-1). 50 ps at SS is about 40 ps at TT.
+set_max_transition 50 -clock_path [all_clocks]
 set gates [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]
 puts "cts: [llength $gates] clock gates, [llength [all_registers -edge_triggered]] registers"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 16 -repair_clock_nets
 set clock_buffers [get_cells -hierarchical -filter "ref_name =~ BUF*" clkbuf*]
 puts "cts: [llength $clock_buffers] clock buffers"
 
@@ -45,7 +48,7 @@ report_slack "tree"
 
 # Repair setup, then hold with a margin for flat timing at the top
 # Hold inside the tile reads 4 to 6 ps worse in the top's flat timing than here, so 6 ps are kept in hand.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 
 # Legalize and connect the new cells to the grid

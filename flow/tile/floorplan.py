@@ -18,7 +18,8 @@ flow = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 ASPECT = 1.7
 TARGET_UTILIZATION = 0.58
-LATER_CELLS = 0.10
+# Growth after the scan swap: the tree, hold buffers and repair added 3.8% in run tile-route-1
+LATER_CELLS = 0.04
 NOTCH_WIDTH_SHARE = 1 / 3
 NOTCH_HEIGHT_SHARE = 1 / 2
 CORE_MARGIN_ROWS = 2

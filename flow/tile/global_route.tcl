@@ -50,8 +50,8 @@ report_slack "routed"
 # Repair on the routed wires and route the changes
 # The hold margin stays as in the tree stage, for flat timing at the top.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 10
 detailed_placement
 check_placement -verbose

@@ -16,8 +16,10 @@ set reports $::env(TILE_BUILD)/reports
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 
 # Repair slew, capacitance and fanout
+# The slew margin keeps the scan_en tree under the FF limit: without it, 11 scan-enable pins of the DFE
+# thresholds reached 340 ps against 320 after routing (run tile-route-1).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
 # Repair setup at SS on legal positions
