@@ -2,7 +2,7 @@
 
 set ::env(CORNERS) "slow fast"
 source flow/common/read_liberty.tcl
-read_db $::env(TILE_BUILD)/5_2_route.odb
+read_db $::env(TILE_BUILD)/5_3_eco.odb
 set_thread_count 6
 set build $::env(TILE_BUILD)
 set reports $build/reports

@@ -19,7 +19,7 @@ define run_stage
 endef
 
 .PHONY: synth-tile floorplan-tile place-tile check-tile ci-tile lef-tile views-tile cts-tile route-tile \
-  finish-tile signoff-tile clean-tile
+  eco-tile finish-tile signoff-tile clean-tile
 
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/3_pdn.odb
@@ -152,13 +152,22 @@ $(TILE)/stamps/route.md5: $(TILE)/5_1_grt.odb flow/tile/detail_route.tcl $(COMMO
 $(TILE)/5_2_route.odb: $(TILE)/stamps/route.md5
 	$(call run_stage,5_2_route,$(OPENROAD) flow/tile/detail_route.tcl)
 
+# Hold ECO on the routed tile
+eco-tile: $(TILE)/5_3_eco.odb
+
+$(TILE)/stamps/eco.md5: $(TILE)/5_2_route.odb flow/tile/eco.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TILE)/5_3_eco.odb: $(TILE)/stamps/eco.md5
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/tile/eco.tcl)
+
 # Fill, final database, netlist and parasitics, then the GDS with the kit's cells
 TILE_FINAL := $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v \
   $(foreach corner,SS TT FF,$(TILE)/6_final_$(corner).spef)
 
 finish-tile: $(TILE)/6_final.gds
 
-$(TILE)/stamps/finish.md5: $(TILE)/5_2_route.odb flow/tile/finish.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
+$(TILE)/stamps/finish.md5: $(TILE)/5_3_eco.odb flow/tile/finish.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TILE_FINAL) &: $(TILE)/stamps/finish.md5

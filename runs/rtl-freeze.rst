@@ -1,0 +1,73 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 2039f51. It is the RTL of the tile's second
+routed run (``tile-route-2``) and of the top's first routed run
+(``top-route-1``). The last change before the freeze duplicated the whitening
+coefficient register for each group of seven positions, because every failing
+endpoint of run ``tile-route-1`` started at that one register.
+
+From now on an RTL change needs a reason from a sign-off report, a review case
+or a failing test, and the run or test is named in its commit.
+
+The figures below come from the synthesis and floorplan stages of those runs
+(``make synth-tile floorplan-tile synth-top floorplan-top``) on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - flops
+     - clock gates
+     - cell area after synthesis
+     - cell area after the scan swap
+   * - ``eec_tile``
+     - 45,116
+     - 4,156
+     - 20
+     - 5,509.3 um2
+     - 5,812.3 um2
+   * - ``eec_top``, own logic
+     - 13,490
+     - 3,640
+     - 30
+     - 1,905.5 um2
+     -
+   * - whole block, eight tiles and the top
+     - 374,418
+     - 36,888
+     - 190
+     - 45,979.9 um2
+     -
+
+Tile outline
+------------
+
+The L is sized from the cell area after the scan swap, plus 4% for the clock
+tree, hold buffers and repair (routing added 3.8% in run ``tile-route-1``), at
+58% utilization, in a 1.7:1 box with the notch one sixth of the box, snapped to
+whole rows and sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - 145.800 x 85.860 um
+   * - notch at the south-east corner
+     - 48.600 x 42.930 um
+   * - area of the L
+     - 10,432.0 um2
+   * - planned utilization of the L
+     - 57.9%
+
+Die
+---
+
+Eight tiles in two rows of four, with channels of at most 10 um, 5 um margins
+on the south, west and east sides and the 10 um north strip, give a die of
+622.674 x 196.756 um (122,515 um2). The channels come out at 9.828, 9.612 and
+9.828 um between the columns and 9.996 um between the rows, on whole rows and
+sites.
