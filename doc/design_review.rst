@@ -160,3 +160,29 @@ Second review of the plan
        passing parity it is flipped only if its metric is positive. Only applied
        flips are counted.
      - bench run ``events``; model test
+
+Faults found in implementation
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The top's trial global route overflowed by 171,481, mostly on M3 over
+       the tiles. The global router blocks the layer above a macro's highest
+       obstruction, so the tile abstract's M6 obstruction also closed M7 over
+       every tile, and the lanes that cross a row of tiles on M7 had no layer.
+       With M7 open, the 5 um south margin still overflowed on its horizontal
+       layers (68,011 in a two-iteration trial), since it carries the south
+       tiles' input lanes and the coefficient broadcast between the pockets.
+     - serious
+     - The top's copy of the abstract leaves out M6, and an M6 routing blockage
+       over each L takes its place. The south margin is 10 um (24,598 in the
+       same trial), which makes the die 201.7 um tall instead of 196.8 um.
+     - run ``top-route-1``, global route with no overflow on any layer

@@ -323,7 +323,7 @@ and stays under 2,000 bits.
 Sizes and floorplan
 -------------------
 
-The first synthesis of the whole design sets the sizes below. Four patterns
+The synthesis of the frozen RTL sets the sizes below. Four patterns
 (``NUM_PATTERNS`` = 4) come nearest the planned 27,000 cells a tile, although
 every allowed setting lies above it, so the tile's estimate is now 45,000 cells.
 The figures come from the synthesis runs recorded in the run log, and the
@@ -337,32 +337,34 @@ floorplan scripts derive the outline and the die from them at every build.
      - flops
      - cell area
    * - tile, ``eec_tile``
-     - 45,167
-     - 4,140
-     - 5,510 um2
+     - 45,116
+     - 4,156
+     - 5,509 um2
    * - top's own logic
-     - 13,432
+     - 13,490
      - 3,640
-     - 1,897 um2
+     - 1,906 um2
    * - whole block, eight tiles and the top
-     - 374,768
-     - 36,760
-     - 45,978 um2
+     - 374,418
+     - 36,888
+     - 45,980 um2
 
 The tile's outline is sized from its cell area after the scan swap
-(5,812 um2), with 10% added for the clock tree and hold buffers. At 58% of
-the L this needs 11,023 um2. The notch takes one sixth of the bounding box
-(one third of its width and half of its height), so the box is 13,227 um2, or
-150.0 x 88.0 um at 1.7:1 once snapped to the row and site grid. The notch is
-50.0 x 44.0 um at the south-east corner in the master orientation, and the L
-covers 11,003 um2.
+(5,812 um2), with 4% added for the clock tree, hold buffers and repair, which
+added 3.8% in the first routed tile. At 58% of the L this needs 10,422 um2.
+The notch takes one sixth of the bounding box (one third of its width and half
+of its height), so the box is 12,506 um2, or 145.8 x 85.9 um at 1.7:1 once
+snapped to the row and site grid. The notch is 48.6 x 42.9 um at the
+south-east corner in the master orientation, and the L covers 10,432 um2.
 
 The die holds two rows of four tiles. Channels between tiles and between the
-rows are 10 um at most, the south and side margins 5 um and the north strip
-10 um, which gives a die of 639.8 x 201.1 um. Each pair's two notches and the
-channel between them form a pocket of about 108 x 43 um. Tile k's 16 scan
-chains hold about 259 flops each, and the top's 12 chains about 303, under
-the limit of 320.
+rows are 10 um at most, the side margins 5 um, the south margin 10 um and the
+north strip 10 um, which gives a die of 622.7 x 201.7 um. The south margin
+carries the south tiles' input lanes and the coefficient broadcast between the
+west and east pockets, and at 5 um its horizontal layers overflowed in global
+route. Each pair's two notches and the channel between them form a pocket of
+about 105 x 42 um. Tile k's 16 scan chains hold about 260 flops each, and
+the top's 12 chains 302 or 303, under the limit of 320.
 
 Clocking, reset and test
 ------------------------

@@ -67,7 +67,10 @@ Die
 ---
 
 Eight tiles in two rows of four, with channels of at most 10 um, 5 um margins
-on the south, west and east sides and the 10 um north strip, give a die of
-622.674 x 196.756 um (122,515 um2). The channels come out at 9.828, 9.612 and
-9.828 um between the columns and 9.996 um between the rows, on whole rows and
-sites.
+on the west and east sides, a 10 um south margin and the 10 um north strip,
+give a die of 622.674 x 201.748 um (125,623 um2). The channels come out at
+9.828, 9.612 and 9.828 um between the columns and 9.996 um between the rows,
+on whole rows and sites. The south margin was 5 um in the plan. It carries the
+south tiles' input lanes and the coefficient broadcast between the west and
+east pockets, and at 5 um the top's global route overflowed there (see
+``top-route-1``).

@@ -99,3 +99,25 @@ clocks.
      - 0
      - 6,030.4
      - tile-route-1.rst
+   * - tile-route-2
+     - tile
+     - 2039f51
+     - global route; detailed route held 5 markers
+     - +8.9
+     - 0
+     - -0.2
+     - 0
+     - 5 (unfinished)
+     - 6,023
+     - tile-route-2.rst
+   * - top-route-1
+     - top
+     - 2039f51
+     - global route, repair stopped
+     - -1,094.2
+     - -179,980
+     - -147.9
+     - 0
+     -
+     - 2,736.6 (own cells, placed)
+     - top-route-1.rst

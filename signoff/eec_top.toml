@@ -5,8 +5,11 @@ design = "design.json"
 patience = 8
 
 # Power and IR from the highest-noise workload (func) or from the shift run (shift)
+# Each variant takes the tiles' power from the tile's full run of the same workload, so the shift variant
+# is run with -D activity=shift -D tile_run=so_tile_full_shift.
 [vars]
 activity = "func"
+tile_run = "so_tile_full"
 
 [files]
 synth = "build/eec_top/1_synth.v"
@@ -32,6 +35,7 @@ name = "eec_tile"
 lef = "build/eec_top/eec_tile.top.lef"
 gds = "build/eec_tile/6_final.gds"
 lib = { slow = "build/eec_tile/eec_tile_SS.lib", typical = "build/eec_tile/eec_tile_TT.lib", fast = "build/eec_tile/eec_tile_FF.lib" }
+report = "build/$tile_run/report.json"
 
 # Scan ports stand in the RTL with outputs tied low, and the flow stitches the chains
 [[inserted]]

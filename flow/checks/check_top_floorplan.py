@@ -10,7 +10,7 @@ from openroad import Design, Tech
 # Targets
 CHANNEL_MAX = 10.0
 SIDE_MARGIN = 5.0
-SOUTH_MARGIN = 5.0
+SOUTH_MARGIN = 10.0
 NORTH_STRIP = 10.0
 MARGIN_SLACK = 0.5
 HALO = 1.0
@@ -19,6 +19,7 @@ SIGNAL_LAYERS = ("M2", "M7")
 POWER_LAYERS = ("M8", "M9")
 BUMP_PITCH = 50.0
 GATE_REACH = 5.0
+CHAIN_LIMIT = 320
 INSIDE_SHARE = 0.95
 WEST_PORTS = {"rst_n", "test_mode", "scan_en", "scan_phase", "pclk", "presetn", "psel", "penable", "pwrite",
               "paddr", "pwdata", "prdata", "pready", "pslverr"}
@@ -265,6 +266,80 @@ clock_pin = [box for pin in block.findBTerm("clk").getBPins() for box in pin.get
 clock_x = (clock_pin.xMin() + clock_pin.xMax()) / 2
 check(abs(clock_x - (die.xMin() + die.xMax()) / 2) <= CHANNEL_MAX * dbu,
       f"clk is {um(clock_x):.3f} um along the south edge, not at its middle")
+
+# Scan chains: the top's own on scan_in and scan_out [128 +: 12], each tile's on its own ports
+def chain_loads(net, depth=0):
+    """SI pins and ports that a net reaches, through buffers and inverters."""
+    found = [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        master = iterm.getInst().getMaster()
+        if master.isBlock():
+            found.append(("tile", f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
+        elif iterm.getMTerm().getName() == "SI":
+            found.append(("flop", iterm.getInst()))
+        elif master.getName().startswith(("BUF", "HB")) and depth < 8:
+            output = next(term for term in iterm.getInst().getITerms() if term.isOutputSignal())
+            if output.getNet() is not None:
+                found += chain_loads(output.getNet(), depth + 1)
+    return found
+
+
+scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDFH")}
+free_clock = block.findBTerm("clk").getNet()
+plain_on_clock = [inst.getName() for inst in cells if inst.getMaster().getName().startswith("DFF")
+                  and inst.findITerm("CLK").getNet() is not None and "clkbuf" not in inst.getName()]
+check(len(plain_on_clock) == 10, f"{len(plain_on_clock)} plain flops, expected the 10 of the phase counter and the first reset registers")
+stray_scan = [name for name in scan_flops if "noscan" in name or "phase_noscan" in name]
+check(not stray_scan, f"{len(stray_scan)} flops of the phase counter are scan flops, for example {stray_scan[:3]}")
+chained = set()
+lengths = []
+for index in range(128, 140):
+    net = block.findBTerm(f"scan_in[{index}]").getNet()
+    length = 0
+    last = None
+    ended = None
+    while net is not None and length <= len(scan_flops):
+        loads = [load for load in chain_loads(net) if load[0] in ("flop", "port")]
+        flops = [load[1] for load in loads if load[0] == "flop"]
+        ports = [load[1] for load in loads if load[0] == "port" and load[1].startswith("scan_out")]
+        if ports:
+            ended = ports[0]
+            break
+        if len(flops) != 1:
+            break
+        last = flops[0]
+        chained.add(last.getName())
+        length += 1
+        net = last.findITerm("QN").getNet()
+    lengths.append(length)
+    check(ended == f"scan_out[{index}]", f"chain from scan_in[{index}] ends at {ended}, after {length} flops")
+    check(length <= CHAIN_LIMIT, f"chain from scan_in[{index}] has {length} flops, over {CHAIN_LIMIT}")
+    check(last is None or not re.search(r"_sync/meta", last.getName()),
+          f"chain from scan_in[{index}] ends on the synchronizer first stage {last.getName() if last else ''}")
+unchained = sorted(scan_flops - chained)
+check(not unchained, f"{len(unchained)} scan flops are on no chain, for example {unchained[:3]}")
+print(f"check_top_floorplan: top chains of {min(lengths)} to {max(lengths)} flops, {len(chained)} of {len(scan_flops)} scan flops chained")
+wrong_tile_chain = []
+for tile, inst in tiles.items():
+    for index in range(16):
+        for pin, port in ((f"scan_in[{index}]", f"scan_in[{16 * tile + index}]"),
+                          (f"scan_out[{index}]", f"scan_out[{16 * tile + index}]")):
+            net = inst.findITerm(pin).getNet()
+            if pin.startswith("scan_out"):
+                reached = [load[1] for load in chain_loads(net)] if net else []
+            else:
+                reached = []
+                while net is not None and not net.getBTerms():
+                    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+                    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith(("BUF", "HB")):
+                        break
+                    net = next(term for term in drivers[0].getInst().getITerms() if term.isInputSignal()).getNet()
+                reached = [bterm.getName() for bterm in net.getBTerms()] if net else []
+            if reached != [port]:
+                wrong_tile_chain.append(f"{inst.getName()}/{pin}")
+check(not wrong_tile_chain, f"{len(wrong_tile_chain)} tile scan pins do not reach their own top port, for example {wrong_tile_chain[:3]}")
 
 # Routing layers of the flow, signals to M7 and M8 and M9 for the grid only
 setting = os.environ.get("TOP_SIGNAL_LAYERS", "")

@@ -14,8 +14,11 @@ tile_odb = os.environ["TILE_ODB"]
 output = os.environ["TOP_FLOORPLAN_ODB"]
 
 # Margins, channels and halo in um
+# The south margin is 10 um, against the plan's 5, because the blk lanes of the south tiles run along it to
+# their pins on the tiles' south edges beside the coefficient broadcast between the pockets. At 5 um the
+# global route overflowed by 68,011 there and in the channel between the rows, and at 10 um by 24,598.
 SIDE_MARGIN = 5.0
-SOUTH_MARGIN = 5.0
+SOUTH_MARGIN = 10.0
 CHANNEL = 10.0
 NORTH_STRIP = 10.0
 HALO = 1.0
@@ -119,9 +122,13 @@ arm = (tile_width - notch_width, notch_height, tile_width, tile_height)
 # Write the top's copy of the abstract
 # OVERLAP draws the L for the placers. Obstructions in the notch or above the tile's own top layer, if the
 # abstract has any, are dropped, since the pockets and the top's M7 use that room.
+# The obstruction on the tile's top layer (M6) is dropped too, and the global route stage blocks M6 over the
+# L with routing blockages instead. The global router blocks the layer above a macro's highest obstruction
+# as well, so with M6 in the abstract it saw no M7 over the tiles, and the lanes that cross a row of tiles
+# on M7 overflowed by about 170,000.
 tile_top_layer = technology.findLayer(tcl("set max_routing_layer"))
 free_layers = {layer.getName() for layer in technology.getLayers()
-               if layer.getRoutingLevel() > tile_top_layer.getRoutingLevel() or layer.getName() in ("Pad", "OVERLAP")}
+               if layer.getRoutingLevel() >= tile_top_layer.getRoutingLevel() or layer.getName() in ("Pad", "OVERLAP")}
 free_layers |= {layer.getName() for layer in technology.getLayers()
                 if layer.getType() == "CUT" and layer.getLowerLayer() is not None
                 and layer.getLowerLayer().getRoutingLevel() >= tile_top_layer.getRoutingLevel()}
@@ -169,6 +176,38 @@ print(f"floorplan: reading {netlist}")
 design.readVerilog(netlist)
 design.link("eec_top")
 block = design.getBlock()
+
+# Swap the top's own flops for scan flops, with SE on the gated scan enable
+# Flops on the free-running clock (the phase counter and the reset registers before the gates) stay plain,
+# since shifting them would change the clocks that shift the chains. They are found by their clock net,
+# because synthesis renames two of them after the signals they drive (scan_phase, reset_first_n).
+PLAIN_FLOP = re.compile(r"DFFHQN(x\d)_ASAP7_75t_(\w+)$")
+scan_enable = block.findNet("scan_en_int")
+free_clock = block.findBTerm("clk").getNet()
+if scan_enable is None:
+    sys.exit("floorplan: no scan_en_int net to drive the scan enables")
+swapped = 0
+kept = []
+for inst in list(block.getInsts()):
+    match = PLAIN_FLOP.match(inst.getMaster().getName())
+    if match is None:
+        continue
+    if inst.findITerm("CLK").getNet() == free_clock:
+        kept.append(inst.getName())
+        continue
+    if "noscan" in inst.getName():
+        sys.exit(f"floorplan: {inst.getName()} is meant to stay off the chains but is not on the free-running clock")
+    name = inst.getName()
+    nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms()}
+    inst.rename(name + "_unscanned")
+    twin = odb.dbInst_create(block, tech.getDB().findMaster(f"SDFH{match.group(1)}_ASAP7_75t_{match.group(2)}"), name)
+    for pin in ("D", "CLK", "QN"):
+        if nets.get(pin) is not None:
+            twin.findITerm(pin).connect(nets[pin])
+    twin.findITerm("SE").connect(scan_enable)
+    odb.dbInst_destroy(inst)
+    swapped += 1
+print(f"floorplan: {swapped} flops swapped to SDFH, {len(kept)} kept plain on clk: {' '.join(sorted(kept))}")
 
 # Assign the tiles to rows and columns
 # The south row holds tiles 0 to 3 west to east and the north row tiles 4 to 7 east to west, so data runs north.

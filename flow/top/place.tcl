@@ -7,11 +7,10 @@ file mkdir $reports
 # Read the tile's slow view with the grid
 read_liberty $::env(TILE_LIB_SLOW)
 puts "place: tile timing from $::env(TILE_LIB_SLOW)"
-read_db $::env(TOP_PDN_ODB)
+read_db $::env(TOP_BUILD)/4_2_scan.odb
 read_sdc $::env(TOP_SDC_FUNC)
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-set_thread_count 4
 set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 
@@ -25,40 +24,6 @@ set mux [get_cells -of_objects [get_pins -of_objects [get_nets pclk] -filter "di
 set_case_analysis 1 [get_pins [get_full_name $mux]/A2]
 set_case_analysis 0 [get_pins [get_full_name $mux]/B2]
 puts "place: APB clock mux [get_full_name $mux] held on pclk"
-
-# Place the cells, pocket and strip logic inside their fences
-global_placement -density $::env(TOP_PLACE_DENSITY)
-puts "place: global placement done"
-
-# Put each stagger gate beside its tile's clock pin
-# The gate sits in the notch, just off the notch wall that holds the pin.
-set gates 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set drivers {}
-  foreach iterm [[$pin getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    }
-  }
-  if {[llength $drivers] != 1} {
-    error "place: [$inst getName]/clk has [llength $drivers] drivers"
-  }
-  set gate [lindex $drivers 0]
-  set box [$pin getBBox]
-  set tile [$inst getBBox]
-  set width [[$gate getMaster] getWidth]
-  set step [expr {2 * [[$gate getMaster] getHeight]}]
-  if {[$box xMax] - [$tile xMin] < [$tile xMax] - [$box xMin]} {
-    set x [expr {[$box xMin] - $step - $width}]
-  } else {
-    set x [expr {[$box xMax] + $step}]
-  }
-  $gate setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
-  incr gates
-}
-puts "place: $gates stagger gates moved beside their tiles' clock pins"
 
 # Drop the fences before repair
 # Repair buffers join no fence and could not enter a pocket, so the fences end with global placement.
@@ -82,6 +47,22 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 25 -repair_tns 100
 detailed_placement
 optimize_mirroring
+
+# Fix the stagger gates for the clock tree
+set gates [list [$block findInst u_top_clock_gate/u_icg]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+}
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+puts "place: [llength $gates] stagger gates fixed"
 
 # Check the placement
 # check_placement judges a block's padding over its whole bounding box, so it reports each tile for the

@@ -1,9 +1,11 @@
 # Tile timing view from its port budgets
 
+import os
 import re
 import sys
 
 lef_path, lib_path = sys.argv[1:3]
+INSERTION = float(sys.argv[3]) if len(sys.argv) > 3 else 0.0
 
 # Budgets of the tile's own constraints
 # The tile keeps 400 ps of the 888.8 ps period outside each port, so with 27 ps of uncertainty a port may use
@@ -13,6 +15,14 @@ OUTSIDE = 400.0
 UNCERTAINTY = 27.0
 INSIDE = PERIOD - OUTSIDE - UNCERTAINTY
 PIN_CAP = 1.0
+
+# Tile clock tree
+# The tile's budgets count from its flops, which its own tree clocks the insertion delay after the clk pin.
+# A view for the clock tree and later stages moves every arc by that delay, while the placement's view
+# leaves it out, since the top's clocks are ideal there.
+SETUP = INSIDE - INSERTION
+HOLD = INSERTION
+CLOCK_TO_OUTPUT = INSIDE + INSERTION
 
 # Output drive
 # Each output stands for a BUFx4-like port buffer, about 1 ps more delay and 2 ps more slew per fF, and is
@@ -55,21 +65,21 @@ def timing(direction):
     if direction == "input":
         return [
             'timing () { related_pin : "clk"; timing_type : setup_rising; '
-            + scalar("rise_constraint", INSIDE) + " " + scalar("fall_constraint", INSIDE) + " }",
+            + scalar("rise_constraint", SETUP) + " " + scalar("fall_constraint", SETUP) + " }",
             'timing () { related_pin : "clk"; timing_type : hold_rising; '
-            + scalar("rise_constraint", 0.0) + " " + scalar("fall_constraint", 0.0) + " }",
+            + scalar("rise_constraint", HOLD) + " " + scalar("fall_constraint", HOLD) + " }",
         ]
     return [
         f"max_capacitance : {MAX_LOAD};",
         'timing () { related_pin : "clk"; timing_type : rising_edge; '
-        + table("cell_rise", INSIDE, DELAY_PER_FF) + " " + table("cell_fall", INSIDE, DELAY_PER_FF) + " "
+        + table("cell_rise", CLOCK_TO_OUTPUT, DELAY_PER_FF) + " " + table("cell_fall", CLOCK_TO_OUTPUT, DELAY_PER_FF) + " "
         + table("rise_transition", SLEW, SLEW_PER_FF) + " " + table("fall_transition", SLEW, SLEW_PER_FF) + " }",
     ]
 
 
 # Write the view
 lines = [
-    "library (eec_tile_budget) {",
+    f"library ({os.path.splitext(os.path.basename(lib_path))[0]}) {{",
     "  delay_model : table_lookup;",
     '  time_unit : "1ps";',
     '  voltage_unit : "1V";',
@@ -92,7 +102,10 @@ for width in widths:
 lines.append("  cell (eec_tile) {")
 lines.append(f"    area : {float(size.group(1)) * float(size.group(2)):.3f};")
 lines.append("    interface_timing : true;")
-lines.append(f"    pin (clk) {{ direction : input; clock : true; capacitance : {PIN_CAP}; }}")
+clock_tree = "".join(
+    f' timing () {{ related_pin : "clk"; timing_type : {kind}_clock_tree_path; timing_sense : positive_unate; '
+    f'{scalar("cell_rise", INSERTION)} {scalar("cell_fall", INSERTION)} }}' for kind in ("min", "max")) if INSERTION else ""
+lines.append(f"    pin (clk) {{ direction : input; clock : true; capacitance : {PIN_CAP};{clock_tree} }}")
 for base, (direction, bits) in sorted(groups.items()):
     if base == "clk":
         continue
@@ -103,4 +116,4 @@ lines.append("  }")
 lines.append("}")
 with open(lib_path, "w") as lib:
     lib.write("\n".join(lines) + "\n")
-print(f"tile_budget_lib: wrote {lib_path}, {len(groups)} ports, {INSIDE:.1f} ps inside each")
+print(f"tile_budget_lib: wrote {lib_path}, {len(groups)} ports, {INSIDE:.1f} ps inside each, clock insertion {INSERTION:.1f} ps")

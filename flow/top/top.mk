@@ -6,10 +6,10 @@ TOP_LOGS := $(TOP)/logs
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 TOP_SDC_FILES := $(wildcard flow/sdc/eec_top.*.sdc)
 
-# Four threads on cores of their own
-TOP_CPUS ?= 8-11
-TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 4
-TOP_OPENROAD_PYTHON := taskset -c $(TOP_CPUS) openroad -python -exit -threads 4
+# Six threads on cores of their own
+TOP_CPUS ?= 6-11
+TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -exit -threads 6
+TOP_OPENROAD_PYTHON := taskset -c $(TOP_CPUS) openroad -python -exit -threads 6
 
 # Views of the tile, read and never built from here
 TILE_LEF ?= $(TILE)/eec_tile.lef
@@ -18,8 +18,21 @@ TILE_PLACE_ODB ?= $(TILE)/4_place.odb
 TILE_VIEW_SLOW := $(TILE)/eec_tile_SS.lib
 TILE_BUDGET_LIB := $(TOP)/eec_tile_budget.lib
 
+TILE_VIEW_FAST := $(TILE)/eec_tile_FF.lib
+TILE_GDS ?= $(TILE)/6_final.gds
+
 # Time the tiles by their slow view, or by their port budgets until the view exists
 TILE_LIB_SLOW ?= $(if $(wildcard $(TILE_VIEW_SLOW)),$(TILE_VIEW_SLOW),$(TILE_BUDGET_LIB))
+
+# Mean insertion delay of the tile's own tree at SS and FF, which the top's tree matches
+TILE_CTS_LOG ?= $(TILE_LOGS)/5_cts.log
+tile_insertion = $(shell sed -n 's/^cts: $(1) mean insertion delay \([0-9.]*\) ps$$/\1/p' $(TILE_CTS_LOG) 2>/dev/null | tail -n 1)
+TILE_INSERTION_SLOW ?= $(call tile_insertion,slow)
+TILE_INSERTION_FAST ?= $(call tile_insertion,fast)
+
+# Time the tiles from the clock tree on by their views, or by port budgets moved by their insertion delay
+TILE_TREE_LIB_SLOW ?= $(if $(wildcard $(TILE_VIEW_SLOW)),$(TILE_VIEW_SLOW),$(TOP)/eec_tile_budget_SS.lib)
+TILE_TREE_LIB_FAST ?= $(if $(wildcard $(TILE_VIEW_FAST)),$(TILE_VIEW_FAST),$(TOP)/eec_tile_budget_FF.lib)
 
 # Grid and placement settings
 # The early IR on the floorplan grid gave 2.39% at an M7 pitch of 21.6 um and 1.49% at 10.8 um, against 2.08%,
@@ -42,7 +55,7 @@ export TOP_PLACE_ODB := $(TOP)/4_place.odb
 export TOP_SDC_FUNC := flow/sdc/eec_top.func.sdc
 export TILE_POWER_FILE := $(TOP_REPORTS)/tile_power_w.txt
 export TOP_POWER_FILE := $(TOP_REPORTS)/top_power_w.txt
-export TILE_LEF TILE_PLACE_ODB TILE_LIB_SLOW TOP_M7_PITCH TOP_M7_WIDTH TOP_PLACE_DENSITY TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
+export TILE_LEF TILE_PLACE_ODB TILE_LIB_SLOW TILE_TREE_LIB_SLOW TILE_TREE_LIB_FAST TILE_INSERTION_SLOW TILE_INSERTION_FAST TOP_M7_PITCH TOP_M7_WIDTH TOP_PLACE_DENSITY TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
 export TILE_ODB := $(TILE_FLOORPLAN_ODB)
 
 # Run a top stage into its log, showing the script's own progress lines
@@ -58,7 +71,8 @@ define need_tile
 	@for view in $(1); do test -f $$view || { echo "top: tile view $$view missing"; exit 1; }; done
 endef
 
-.PHONY: synth-top floorplan-top pdn-top ir-top-early place-top check-top ci-top clean-top
+.PHONY: synth-top floorplan-top pdn-top ir-top-early place-top check-top ci-top cts-top route-top finish-top \
+  signoff-top clean-top
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
@@ -78,7 +92,7 @@ $(TOP)/1_synth.v: $(TOP)/stamps/synth.md5
 
 # Die, tiles, rows, taps, pins and fences
 # The tile's views enter the checksum by content alone.
-$(TOP)/stamps/floorplan.md5: SETTINGS = $(shell md5sum $(TILE_LEF) $(TILE_ODB) 2>&1)
+$(TOP)/stamps/floorplan.md5: private SETTINGS = $(shell md5sum $(TILE_LEF) $(TILE_ODB) 2>&1)
 $(TOP)/stamps/floorplan.md5: $(TOP)/1_synth.v flow/top/floorplan.py $(COMMON) FORCE
 	$(call need_tile,$(TILE_LEF) $(TILE_ODB))
 	$(checksum)
@@ -87,7 +101,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan.md5
 	$(call top_stage,2_floorplan,$(TOP_OPENROAD_PYTHON) flow/top/floorplan.py)
 
 # Power grid and bump pads
-$(TOP)/stamps/pdn.md5: SETTINGS = TOP_M7_PITCH=$(TOP_M7_PITCH) TOP_M7_WIDTH=$(TOP_M7_WIDTH)
+$(TOP)/stamps/pdn.md5: private SETTINGS = TOP_M7_PITCH=$(TOP_M7_PITCH) TOP_M7_WIDTH=$(TOP_M7_WIDTH)
 $(TOP)/stamps/pdn.md5: $(TOP)/2_floorplan.odb flow/top/pdn.tcl $(COMMON) FORCE
 	$(checksum)
 
@@ -95,7 +109,7 @@ $(TOP)/3_pdn.odb: $(TOP)/stamps/pdn.md5
 	$(call top_stage,3_pdn,$(TOP_OPENROAD) flow/top/pdn.tcl)
 
 # Power estimates of the placed tile and of the top's own cells
-$(TOP)/stamps/tile_power.md5: SETTINGS = $(shell md5sum $(TILE_PLACE_ODB) 2>&1)
+$(TOP)/stamps/tile_power.md5: private SETTINGS = $(shell md5sum $(TILE_PLACE_ODB) 2>&1)
 $(TOP)/stamps/tile_power.md5: flow/top/power_estimate.tcl flow/sdc/eec_tile.func.sdc $(COMMON) FORCE
 	$(call need_tile,$(TILE_PLACE_ODB))
 	$(checksum)
@@ -121,15 +135,104 @@ $(TILE_BUDGET_LIB): flow/top/tile_budget_lib.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/top/tile_budget_lib.py $(TILE_LEF) $@
 
-# Placement with the tiles fixed, repair and legalization
-$(TOP)/stamps/place.md5: SETTINGS = TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+# Tile views from the port budgets with the tile's insertion delay at SS and FF
+$(TOP)/eec_tile_budget_SS.lib $(TOP)/eec_tile_budget_FF.lib: $(TOP)/eec_tile_budget_%.lib: flow/top/tile_budget_lib.py \
+    $(TILE_CTS_LOG)
+	$(call need_tile,$(TILE_LEF))
+	$(PYTHON) flow/top/tile_budget_lib.py $(TILE_LEF) $@ $(if $(filter SS,$*),$(TILE_INSERTION_SLOW),$(TILE_INSERTION_FAST))
+
+# Global placement with the tiles fixed, and the stagger gates fixed beside their tiles
+$(TOP)/stamps/global_place.md5: private SETTINGS = TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   TOP_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) $(shell md5sum $(TILE_LIB_SLOW) 2>&1)
-$(TOP)/stamps/place.md5: $(TOP)/3_pdn.odb flow/top/place.tcl $(TOP_SDC_FILES) $(COMMON) $(filter $(TILE_BUDGET_LIB),$(TILE_LIB_SLOW)) FORCE
+$(TOP)/stamps/global_place.md5: $(TOP)/3_pdn.odb flow/top/global_place.tcl $(TOP_SDC_FILES) $(COMMON) \
+    $(filter $(TILE_BUDGET_LIB),$(TILE_LIB_SLOW)) FORCE
 	$(call need_tile,$(TILE_LIB_SLOW))
+	$(checksum)
+
+$(TOP)/4_1_global_place.odb: $(TOP)/stamps/global_place.md5
+	$(call top_stage,4_1_global_place,$(TOP_OPENROAD) flow/top/global_place.tcl)
+
+# Top scan chains by location
+$(TOP)/stamps/scan.md5: $(TOP)/4_1_global_place.odb flow/top/scan_stitch.py FORCE
+	$(checksum)
+
+$(TOP)/4_2_scan.odb: $(TOP)/stamps/scan.md5
+	$(call top_stage,4_2_scan,$(TOP_OPENROAD_PYTHON) flow/top/scan_stitch.py)
+
+# Repair and legalization
+$(TOP)/stamps/place.md5: private SETTINGS = $(shell md5sum $(TILE_LIB_SLOW) 2>&1)
+$(TOP)/stamps/place.md5: $(TOP)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place.md5
 	$(call top_stage,4_place,$(TOP_OPENROAD) flow/top/place.tcl)
+
+# Clock tree, the top's gate delayed to the tiles' insertion, then setup and hold repair on the built tree
+cts-top: $(TOP)/5_cts.odb
+
+$(TOP)/stamps/cts.md5: private SETTINGS = TILE_INSERTION=$(TILE_INSERTION_SLOW),$(TILE_INSERTION_FAST) \
+  $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/cts.md5: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) \
+    $(filter $(TOP)/eec_tile_budget_%,$(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST)) FORCE
+	$(call need_tile,$(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) $(TILE_CTS_LOG))
+	@test -n "$(TILE_INSERTION_SLOW)" -a -n "$(TILE_INSERTION_FAST)" || \
+	  { echo "top: no insertion delay of the tile in $(TILE_CTS_LOG)"; exit 1; }
+	$(checksum)
+
+$(TOP)/5_cts.odb: $(TOP)/stamps/cts.md5
+	$(call top_stage,5_cts,$(TOP_OPENROAD) flow/top/cts.tcl)
+
+# Global route with repair on the routed guides
+# The platform's 0.25 on every routing layer leaves room for the detailed router beside the straps.
+TOP_LAYER_ADJUSTMENT ?= 0.25
+export TOP_LAYER_ADJUSTMENT
+
+$(TOP)/stamps/grt.md5: private SETTINGS = TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
+  $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/grt.md5: $(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.md5
+	$(call top_stage,5_1_grt,$(TOP_OPENROAD) flow/top/global_route.tcl)
+
+# Detailed route and antenna repair
+route-top: $(TOP)/5_2_route.odb
+
+$(TOP)/stamps/route.md5: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl $(COMMON) FORCE
+	$(checksum)
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route.md5
+	$(call top_stage,5_2_route,$(TOP_OPENROAD) flow/top/detail_route.tcl)
+
+# Fill, final database, netlist and parasitics, then the GDS with the kit's cells and the tile's layout
+TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v \
+  $(foreach corner,SS TT FF,$(TOP)/6_final_$(corner).spef)
+
+finish-top: $(TOP)/6_final.gds
+
+$(TOP)/stamps/finish.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/finish.md5: $(TOP)/5_2_route.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP_FINAL) &: $(TOP)/stamps/finish.md5
+	$(call top_stage,6_finish,$(TOP_OPENROAD) flow/top/finish.tcl)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/stream.py $(wildcard $(TILE_GDS))
+	$(call need_tile,$(TILE_GDS))
+	$(call top_stage,6_stream,klayout -b -r flow/top/stream.py -rd in_def=$< -rd tile_lef=$(TOP)/eec_tile.top.lef \
+	  -rd tile_gds=$(TILE_GDS) -rd out_gds=$(@:.gds=.tmp.gds))
+	mv $(@:.gds=.tmp.gds) $@
+
+# Full sign-off of the routed top on the routed tile's views, with the functional and the shift workload
+# Each variant takes the tiles' power from the tile's own run of the same workload. Both go side by side and
+# finish before the result is given, so each leaves its report.
+signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
+	$(call need_tile,build/so_tile_full/report.json build/so_tile_full_shift/report.json)
+	@signoff run signoff/eec_top.toml -j 3 --out build/so_top_full > build/so_top_full.log 2>&1 & func=$$!; \
+	signoff run signoff/eec_top.toml -j 3 -D activity=shift -D tile_run=so_tile_full_shift --out build/so_top_full_shift \
+	  > build/so_top_full_shift.log 2>&1 & shift=$$!; \
+	status=0; wait $$func || status=1; wait $$shift || status=1; \
+	tail -n 40 build/so_top_full.log build/so_top_full_shift.log; exit $$status
 
 # Floorplan targets on the placed top
 check-top: $(TOP)/4_place.odb
@@ -142,4 +245,4 @@ ci-top: $(TILE_LEF) check-top
 CI_TARGETS += ci-top
 
 clean-top:
-	rm -rf $(TOP)/stamps $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.lef $(TOP_REPORTS) $(TOP_LOGS)
+	rm -rf $(TOP)/stamps $(TOP)/*.odb $(TOP)/*.v $(TOP)/*.def $(TOP)/*.spef $(TOP)/*.gds $(TOP)/*.lef $(TOP_REPORTS) $(TOP_LOGS)

@@ -1,0 +1,144 @@
+# Top clock tree
+
+# Load SS for setup and FF for hold, the tiles by their view at each corner
+set ::env(CORNERS) "slow fast"
+source [file dirname [info script]]/../common/read_liberty.tcl
+read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
+puts "cts: tile timing from $::env(TILE_TREE_LIB_SLOW) and $::env(TILE_TREE_LIB_FAST)"
+read_db $::env(TOP_BUILD)/4_place.odb
+read_sdc $::env(TOP_SDC_FUNC)
+source [file dirname [info script]]/flow_modes.tcl
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_dont_use $layout_dont_use
+set block [ord::get_db_block]
+set reports $::env(TOP_REPORTS)
+
+# Estimate clock wires on M5
+# The platform's clock wire is about 51 ohm/um, while the tree is routed on M4 to M7, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+# Build the tree from the clk pin through the stagger gates
+# The root net reaches the nine stagger gates in the pockets and the centre, and the ten flops of the
+# phase counter and the first reset register. Clock buffers stay LVT like the flops.
+set_max_transition 50 -clock_path [all_clocks]
+puts "cts: [llength [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]] clock gates, [llength [all_registers -edge_triggered]] registers"
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 16 -repair_clock_nets
+puts "cts: [llength [get_cells -hierarchical clkbuf*]] clock buffers"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the tile's mean insertion delay at SS and FF
+set tile_insertion [list $::env(TILE_INSERTION_SLOW) $::env(TILE_INSERTION_FAST)]
+
+# Measure the mean arrival at the top's scan flops and at the tiles' clock pins
+set top_flops [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set tile_pins [get_pins -of_objects [get_cells u_tile*] -filter "name == clk"]
+proc mean_arrival {pins corner} {
+  # Bring the arrivals up to date, since the path iterators read them as they stand
+  worst_slack -max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals clk $corner]} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals clk $corner]]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no clk arrival at [llength $pins] pins, for example [get_full_name [lindex $pins 0]]"
+  }
+  return [expr {$total / $count}]
+}
+proc report_arrivals {label} {
+  global top_flops tile_pins tile_insertion
+  foreach corner {slow fast} {
+    set index [expr {$corner eq "slow" ? 0 : 1}]
+    puts [format "cts: %s %s mean arrival %.1f ps at the top's flops, %.1f ps at the tile pins, %.1f ps at the tiles' flops" \
+      $label $corner [mean_arrival $top_flops $corner] [mean_arrival $tile_pins $corner] \
+      [expr {[mean_arrival $tile_pins $corner] + [lindex $tile_insertion $index]}]]
+  }
+}
+report_arrivals "tree"
+
+# Delay the top's gate until its flops meet the tiles' flops
+# A tile's flops are clocked its own insertion delay after its pin, so a tree balanced at the pins would
+# clock the top's flops early, and every path from the top into a tile would miss hold at FF by about that
+# delay. The budget view gives the tree builder that delay as a clock tree path, and the routed tile's views
+# do not, so buffers before the top's gate make up whatever the tree left, for all of its flops at once.
+set top_gate_clock [get_pins u_top_clock_gate/u_icg/CLK]
+set gate_box [[$block findInst u_top_clock_gate/u_icg] getBBox]
+set target [expr {[mean_arrival $tile_pins slow] + [lindex $tile_insertion 0]}]
+set delay_buffers 0
+set arrival [mean_arrival $top_flops slow]
+while {$arrival < $target - 5.0 && $delay_buffers < 16} {
+  set net [get_nets -of_objects $top_gate_clock]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $top_gate_clock \
+    -location [list [expr {[$gate_box xMin] / 1000.0}] [expr {[$gate_box yMin] / 1000.0}]] \
+    -buffer_name clkdelay_top_$delay_buffers
+  incr delay_buffers
+  estimate_parasitics -placement
+  set previous $arrival
+  set arrival [mean_arrival $top_flops slow]
+  if {$arrival <= $previous} {
+    error "cts: a delay buffer moved the top's flops from $previous to $arrival ps"
+  }
+}
+puts "cts: $delay_buffers delay buffers before the top's gate"
+
+report_arrivals "balanced"
+
+# Legalize the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Re-read the constraints on the built tree
+# The port budgets now count from the register nearest the mean clock arrival at each corner.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source [file dirname [info script]]/flow_modes.tcl
+estimate_parasitics -placement
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "cts: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+report_slack "tree"
+
+# Repair setup, then hold with a margin for the extracted wires
+# The buffer allowance is high, because the equalizer lanes' port registers sit about 600 ps down the tree,
+# and the 5% derates alone then take about 60 ps from a zero minimum input delay, on 784 lanes.
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+
+# Legalize and connect the new cells to the grid
+detailed_placement
+optimize_mirroring
+set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
+if {[catch {check_placement -verbose -report_file $reports/cts_place_check.json}]} {
+  exec python3 [file dirname [info script]]/placement_findings.py $reports/cts_place_check.json {*}$tiles >@ stdout
+}
+global_connect
+
+# Report timing, skew and insertion delay
+estimate_parasitics -placement
+report_slack "repaired"
+report_arrivals "repaired"
+foreach corner {slow fast} {
+  puts [format "cts: %s mean insertion delay %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+report_clock_skew -setup -digits 1 > $reports/cts_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/cts_skew.txt
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/cts_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+report_design_area
+
+write_db $::env(TOP_BUILD)/5_cts.odb
+puts "cts: wrote $::env(TOP_BUILD)/5_cts.odb"

@@ -1,0 +1,103 @@
+# Top global route
+
+# Load SS for setup and FF for hold, on the built tree
+set ::env(CORNERS) "slow fast"
+source [file dirname [info script]]/../common/read_liberty.tcl
+read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
+read_db $::env(TOP_BUILD)/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source [file dirname [info script]]/flow_modes.tcl
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_dont_use $layout_dont_use
+set reports $::env(TOP_REPORTS)
+
+# Block M6 over each tile's L for the routers
+# The tile routes up to M6, and the top's copy of its abstract leaves M6 out, so that the global router
+# keeps M7 open over the tiles.
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set blockages 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  foreach shape [$master getObstructions] {
+    if {[[$shape getTechLayer] getName] ne "OVERLAP"} continue
+    set x1 [$shape xMin]
+    set x2 [$shape xMax]
+    if {[$inst getOrient] eq "MY"} {
+      set x1 [expr {[$master getWidth] - [$shape xMax]}]
+      set x2 [expr {[$master getWidth] - [$shape xMin]}]
+    }
+    odb::dbObstruction_create $block $m6 [expr {[$box xMin] + $x1}] [expr {[$box yMin] + [$shape yMin]}] \
+      [expr {[$box xMin] + $x2}] [expr {[$box yMin] + [$shape yMax]}]
+    incr blockages
+  }
+}
+puts "global_route: $blockages M6 blockages over the tiles"
+
+# Route with the platform's capacity reduction
+# Congestion is judged from the report, so the router is allowed to finish with overflow and the stage stops after it.
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
+set congestion $reports/congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# Stop on any overflowed edge
+proc count_overflow {report} {
+  if {![file exists $report] || [file size $report] == 0} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return [expr {max($count, 1)}]
+}
+set overflow [count_overflow $congestion]
+if {$overflow > 0} {
+  error "global_route: $overflow overflowed regions in $congestion"
+}
+puts "global_route: no overflow"
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "global_route: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+
+# Time the routed guides
+estimate_parasitics -global_routing
+report_slack "routed"
+
+# Repair on the routed wires and route the changes
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+detailed_placement
+set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
+if {[catch {check_placement -verbose -report_file $reports/grt_place_check.json}]} {
+  exec python3 [file dirname [info script]]/placement_findings.py $reports/grt_place_check.json {*}$tiles >@ stdout
+}
+global_connect
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+set overflow [count_overflow $congestion]
+if {$overflow > 0} {
+  error "global_route: $overflow overflowed regions after repair in $congestion"
+}
+
+# Report timing and wires
+estimate_parasitics -global_routing
+report_slack "repaired"
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/grt_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+report_design_area
+
+write_db $::env(TOP_BUILD)/5_1_grt.odb
+puts "global_route: wrote $::env(TOP_BUILD)/5_1_grt.odb"
