@@ -32,6 +32,22 @@ include flow/tile/tile.mk
 -include flow/scan/scan.mk
 -include flow/checks/checks.mk
 
+# ---------------------------------------------------------------- sign-off
+
+# Build both levels to GDS, run sign-off on each, then the project's own checks
+# Every step runs even after a failure, so one pass shows every miss, and the status fails if any step did.
+SIGNOFF_STEPS := views-tile finish-top signoff-tile signoff-top scan-sim reset-sim flat-sta check-targets
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "signoff: every step passed" || echo "signoff: some steps failed"; \
+	exit $$status
+
 # ---------------------------------------------------------------- pictures
 
 # Draw the layout pictures of runs/ from the databases that exist

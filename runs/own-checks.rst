@@ -32,9 +32,199 @@ Each check that the project writes was run once on a bad input and failed.
    * - ``check_top_floorplan.py`` (``make check-top``)
      - tile orientations, pockets, channels, stagger gates beside the tiles,
        pin sides, layers, bump checkerboard
-     - run ``top-place-1``, 242 checks passed
-     - a spoiled copy of the placed top, 7 checks failed (see top-place-1)
+     - run ``top-route-1`` (placed top with its chains), 282 checks passed
+     - a spoiled copy of the placed top (one SI moved to another chain's port,
+       ``u_tile5`` turned to MX, signals allowed to M8): 11 of 282 checks
+       failed, among them ``chain from scan_in[130] ends at None, after 149
+       flops`` and ``456 scan flops are on no chain``
+   * - ``eec_scan_tb.sv`` with ``scan_chains.py`` (``make scan-sim``)
+     - every one of the 140 chains traced in the netlists and flushed port to
+       port by the test sequence: length as stitched and at most 320, a
+       random pattern and its complement unchanged, tile k clocked on pulses
+       8i+k+1 and the top on phase 0, ``scan_phase`` at phase 0 before and
+       after each load, every stagger gate pulsed in capture, the same
+       captured data from zero, one and random starts (Verilator)
+     - not run on the final netlists, which do not exist yet. PASS from all
+       three starts on the tile after global route (run ``tile-route-2``) and
+       the top after its tree (run ``top-route-1``): tile chains 259 to 260
+       flops, the top's 302 to 303, so a load is 8 x 303 pulses; 696 s
+     - the top before stitching (``chain 128: 0 scan loads``, FAIL with 14
+       errors); one SI of the tile cut (``chain 4: stops after 136 flops``);
+       tile 0's stagger gate with its test enable on ``scan_en``, the fault of
+       review row R3 (``u_tile0/clk got 1 pulses, expected 0``, FAIL with
+       350,146 errors); one scan flop's SE tied low (``chain 4: measured 3
+       flops, the netlist stitches 259``); a toggling non-scan flop into a
+       scan flop (``the captured data differs between starts``)
+   * - ``eec_reset_tb.sv`` (``make reset-sim``)
+     - no control output or control register X or Z after each reset alone
+       and both together, in mid-traffic, with an access in the first cycle
+       after each reset (Icarus, from X)
+     - PASS, four runs, about 90 items judged in each, 702 to 736 words
+       delivered per run, on the frozen RTL
+     - a run-time copy of ``eec_adapt.sv`` without the ``word_index`` reset:
+       both affected runs failed with 14 unknown items each, exit 2
+   * - ``flat_sta.tcl`` (``make flat-sta``)
+     - setup and hold of the whole hierarchy, func, shift and capture at SS
+       and FF, no unconstrained endpoint
+     - not run on routed netlists, which do not exist yet. On the tree-stage
+       databases of runs ``tile-route-2`` and ``top-route-1`` with estimated
+       parasitics, every session failed (table below)
+     - a tile SPEF cut off at 15 MB: the parasitics join and ``read_spef``
+       failed, and the session and the summary failed
+   * - ``check_targets.py`` (``make check-targets``)
+     - tile latency, event window, tile utilization 58% within 2 points,
+       channels, SLVT at each level, chains at each level
+     - not run on the routed databases. On the tree-stage databases every
+       target passed (table below)
+     - a missing depth netlist, a tile copy with 19,605 cells swapped to SLVT
+       and one SI pin cut, and a top copy with ``u_tile1`` moved 5 um: 7
+       misses, each under its key, then FAIL
 
 The window figure counts every selector register of stages T10 to T13, the
 decisions that travel beside the metrics included, so it bounds the window
 from above.
+
+Targets on the tree-stage databases
+-----------------------------------
+
+``make check-targets`` on the tile's and the top's ``5_cts.odb`` of runs
+``tile-route-2`` and ``top-route-1``, with latency and window from the tile's
+synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - measured
+     - limit
+   * - ``tile_latency``
+     - 14 cycles
+     - at most 16
+   * - ``event_window``
+     - 881 bits
+     - under 2,000
+   * - ``tile_utilization``
+     - 57.3% (5,976.1 of 10,432.0 um2)
+     - 58% within 2 points
+   * - ``slvt_tile``
+     - 0.1% (44 of 45,567 cells)
+     - at most 25%
+   * - ``tile_chains``
+     - 16 chains of 259 to 260 flops
+     - at most 320
+   * - ``channels``
+     - 9.61 to 10.00 um
+     - at most 10 um
+   * - ``slvt_top``
+     - 1.0% (233 of 23,260 cells)
+     - at most 25%
+   * - ``top_chains``
+     - 12 chains of 302 to 303 flops
+     - at most 320
+
+The 2-point band on utilization allows for snapping the outline to whole rows
+and sites. On the placed tile, before the tree, it read 55.0% and missed.
+
+Flat timing on the tree-stage databases
+---------------------------------------
+
+``make flat-sta`` on netlists and placement-estimated parasitics written from
+the tile's and the top's ``5_cts.odb`` (``make flat-estimate``). Figures in ps,
+worst setup and hold, and hold by where the path runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - top to tile
+     - tile to top
+     - inside a tile
+     - inside the top
+   * - func SS
+     - -103.7 / -3,264.7
+     - -41.4 / -3,166.2
+     - -41.4
+     - -31.6
+     - +7.4
+     - -17.2
+   * - func FF
+     - +75.8 / 0
+     - -89.5 / -60,630.3
+     - -80.7
+     - -84.0
+     - -18.1
+     - -89.5
+   * - shift SS
+     - -13.5 / -13.5
+     - -640.9 / -66,717.2
+     - -41.4
+     - +45.3
+     - +7.4
+     - -640.9
+   * - shift FF
+     - +144.0 / 0
+     - -396.6 / -90,579.7
+     - -78.2
+     - -6.1
+     - -18.1
+     - -396.6
+   * - capture SS
+     - -442.6 / -30,283.0
+     - -568.9 / -42,183.9
+     - -41.4
+     - -31.6
+     - +7.4
+     - -568.9
+   * - capture FF
+     - +75.1 / 0
+     - -349.1 / -83,387.8
+     - -80.7
+     - -84.0
+     - -18.1
+     - -349.1
+
+Every session had no unconstrained endpoint. What the failing paths show:
+
+* Hold inside the tiles at FF is -18.1 ps flat, against +3.4 ps in the
+  tile's own run at the same stage. The stagger gate that drives each tile's
+  ``clk`` is an ICGx1 with 217 to 231 ps of slew at its input and 81 to 87 ps
+  at the tile pin, while the tile's constraints assume a BUFx8 driving it.
+* Hold across the boundary at FF is -80 to -84 ps (``u_dist23/blk_data[247]``
+  into ``u_tile3``, and ``u_tile1/u_error/vote[11]`` into
+  ``u_dist01/vote_sum[13]``), where the top's own run against the tile's
+  budget views read +3.9 ps.
+* Shift hold at SS is -640.9 ps from ``paddr[5]`` to ``u_regs/held_index[3]``:
+  the input delay counts from ``clk``'s mean arrival, but the capture is on
+  ``scan_clk_top``, about 600 ps later through the top's tree. The top's shift
+  constraints need mending.
+* Capture misses setup by 442.6 ps from ``u_regs/held_index[0]`` to
+  ``u_adapt/live_t[18]``, and hold by 568.9 ps on a scan path into
+  ``u_regs/coef_t_value[11]/SI``, which is still timed in capture.
+
+Findings of the reset simulation
+--------------------------------
+
+The simulation judges unknown values only, and it passes. It also showed a
+fault against the interface description that no check judges yet: when
+``rst_n`` falls while ``presetn`` is asserted, ``STATUS.core_reset`` never
+rises, and a ``COEF_C`` read set up in the first ``pclk`` cycle after
+``presetn`` rises completes after 8 cycles without ``pslverr``. The data
+returned is the reset value, so nothing stale leaks. The fault is open.
+
+The simulation is RTL in Icarus, which takes an unknown ``if`` condition as
+false, so an X on a condition can be hidden. The list of judged flops is
+written from the specification, so a control register added later must be
+added to it.
+
+Limits of the scan shift simulation
+-----------------------------------
+
+Verilator has no unknown value, so the simulation stands in for an X check by
+exact reset values and by the same captured data from three starting states.
+Two spoiled netlists passed that comparison (a non-scan flop clocked in shift,
+and a toggling flop before it fed a scan flop directly). The captured data is
+not compared with expected values, since no pattern model exists. Icarus took
+about 17 minutes a run at full size, and Verilator compiles in 10 to 13
+minutes and then runs in about 10 s a start.
