@@ -51,7 +51,8 @@ signoff:
 # ---------------------------------------------------------------- pictures
 
 # Draw the layout pictures of runs/ from the databases that exist
-PICTURES := tile_place:$(TILE)/4_place.odb tile_route:$(TILE)/6_final.odb top_place:build/eec_top/4_place.odb
+PICTURES := tile_place:$(TILE)/4_place.odb tile_grt:$(TILE)/5_1_grt.odb tile_route:$(TILE)/6_final.odb \
+  top_place:build/eec_top/4_place.odb top_cts:build/eec_top/5_cts.odb
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: images

@@ -113,6 +113,10 @@ Not run
 -------
 
 Detailed route, fill, GDS, parasitics, the routed tile's views and sign-off of
-the top. ``flow/top/detail_route.tcl``, ``finish.tcl`` and the
+the top. A sign-off run of every check but the function group
+(``signoff run signoff/eec_top.toml --only gatesim,...,record``) failed 26
+checks: 25 because ``build/eec_top/6_final.odb`` or the tile's
+``eec_tile_SS.lib`` does not exist, which ``signoff/pending`` lists, and the
+goals because that run left the bench out. ``flow/top/detail_route.tcl``, ``finish.tcl`` and the
 ``signoff-top`` target are written but have not run. The early IR of the
 grid was not run again for the taller die.
