@@ -25,7 +25,8 @@ set_output_delay {*}$outside -max 490 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # The chains move data only in shift, where the phase clocks time the tester's drive and strobe (interface
 # description, Top ports). Setup from and to these ports is false here, and hold stays checked.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# A chain that starts at an APB register crosses to pclk, so its path keeps the crossing bound below.
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # APB on pclk
