@@ -100,11 +100,35 @@ The worst setup path after the tree runs from ``u_tile3/dec_valid`` to
 241.1 ps of insertion, and should shrink with the routed tile's views. The
 next, at -8 ps, is real: ``eq_valid`` into the pocket clock gates.
 
-The setup and hold losses at global route (-1,094 ps) are not diagnosed. The
-router needed 39 of its 50 extra congestion iterations to end with no
-overflow, which points to long detours around the tiles. Clock nets on the
-H-tree's horizontal arms, which can use neither M7 nor the tiles' layers, are
-the first suspects, since hold fell by about 150 ps at the same time. The
+The router needed 39 of its 50 extra congestion iterations to end with no
+overflow. The global route was timed again on the tree-stage database, with
+the same settings and no repair, to read the worst paths (SS)::
+
+   Startpoint: u_adapt/next_epoch_odd$_SDFFE_PN0P_
+   Endpoint: u_dist45/coef_thresh[63]$_DFF_P_
+                         774.6  774.6   clock network delay (propagated)
+        2  106.9   26.8   57.7 1202.1 v load_slew1453/Y (BUFx12_ASAP7_75t_L)
+        1   59.1   85.1  878.2 2080.2 v wire1452/Y (BUFx12f_ASAP7_75t_L)
+        2   18.3   57.8  466.9 2547.2 v wire1451/Y (BUFx16f_ASAP7_75t_L)
+                         584.6 1473.4   clock network delay (propagated)
+                               -1094.2   slack (VIOLATED)
+
+The five worst paths all run from ``eec_adapt`` in the south-west pocket to
+the coefficient registers of the east pockets (``u_dist23`` and
+``u_dist45``). Two repeaters placed by the placement repair drive 878 and
+467 ps into loads of 59 and 18 fF, so these wires are long and on thin,
+resistive layers: the coefficient broadcast crosses the die horizontally,
+where only M2, M4 and M6 run, M6 is blocked over the tiles and M7 runs only
+north to south. The launch clock is also 190 ps later than the capture clock
+on these paths. The fixes to weigh next are repeaters spaced for the layer
+that the router gives these nets, a layer range or wider wires for the
+broadcast, and a clock tree balanced between the pockets.
+
+The worst hold paths (-147.9 ps at FF) run from the output registers in the
+north strip to ``fec_data``. The port budgets count from the register nearest
+the mean clock arrival, which is ``u_stagger/phase_noscan[1]`` at 561.2 ps,
+while the output registers' clock arrives at 359.7 ps. The tree is thus about
+200 ps apart between the free-running phase counter and the north strip. The
 repair on the routed guides put in 794 buffers and resized 954 cells, and had
 reached -470.5 ps (worst endpoint ``u_tile1/blk_data[90]``) when it was
 stopped.
