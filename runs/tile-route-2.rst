@@ -93,15 +93,19 @@ iteration on:
      - 62
    * - 4, 5
      - 10
-   * - 6 to 15
+   * - 6 to 20
      - 5
+   * - 21 to 49
+     - 2
 
 The router runs until no marker is left or to its 64th iteration, and it
-writes nothing before it stops, so the run was left going and no routed
-database of this run exists yet. The markers' places are not known, because
-the router writes its report only at the end. Two changes to the flow
-followed: the detailed route now stops after 20 iterations, and the hold ECO
-routes again whatever markers are left. The causes to look at next are the
+writes nothing before it stops, so the run was left going. It held 2 markers
+from the 21st iteration to at least the 49th, at about 2 minutes an
+iteration. The markers' places are not known, because the router writes its
+report only at the end. The hold ECO now routes again whatever markers the
+routed tile still has. A bound on the router's iterations is the next change
+to weigh; it was left out of this run's flow so that the committed scripts
+rebuild this run's database. The causes to look at next are the
 denser L (55.4% placed, against 52.6% in ``tile-place-1``) and the M5
 straps at half the pitch, which take M5 tracks beside the M2 to M5 via stacks.
 

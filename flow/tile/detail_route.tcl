@@ -7,9 +7,7 @@ set_thread_count 6
 set reports $::env(TILE_BUILD)/reports
 
 # Route on the global guides
-# The router stops after 20 iterations. In run tile-route-2 it reached 5 markers at the 6th and still had them
-# at the 16th, each iteration taking minutes, so the hold ECO's incremental route takes up what is left.
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
 # Repair antennas and route the diodes
 # The kit's technology LEF has no antenna rules, so this normally finds nothing.
