@@ -84,6 +84,21 @@ The window figure counts every selector register of stages T10 to T13, the
 decisions that travel beside the metrics included, so it bounds the window
 from above.
 
+Targets on the routed tile
+--------------------------
+
+``make check-targets`` on the routed tile of run ``tile-route-2`` before its
+hold ECO (``TARGETS_TILE_DB=build/tile_probe/6_final.odb``) and the top's
+tree-stage database passed every target: utilization 57.4% of the L
+(5,986.2 of 10,432.0 um2), SLVT 0.2% of the tile's cells and 1.0% of the
+top's, tile chains of 259 to 260 flops, top chains of 302 to 303, channels
+9.61 to 10.00 um, latency 14 cycles and window 881 bits. Its first run on
+these databases reported four of the top's chains broken (chains of 25 to 303
+flops, 776 scan flops on no chain), because the tracer followed at most eight
+repeaters and hold repair had put more on some scan paths. The scan shift
+simulation traced and flushed the same chains. The tracer now follows up to
+64 repeaters.
+
 Targets on the tree-stage databases
 -----------------------------------
 

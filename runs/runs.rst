@@ -102,12 +102,12 @@ clocks.
    * - tile-route-2
      - tile
      - 2039f51
-     - global route; detailed route held 5 markers
+     - detailed route with 2 markers; hold ECO
      - +8.9
      - 0
      - -0.2
      - 0
-     - 5 (unfinished)
+     - 2
      - 6,023
      - tile-route-2.rst
    * - top-route-1
@@ -121,3 +121,14 @@ clocks.
      -
      - 2,736.6 (own cells, placed)
      - top-route-1.rst
+   * - make ci
+     - both
+     - aa9a1ca
+     - bench, coverage and mutants at both levels; both flows through placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it

@@ -100,14 +100,50 @@ iteration on:
 
 The router runs until no marker is left or to its 64th iteration, and it
 writes nothing before it stops, so the run was left going. It held 2 markers
-from the 21st iteration to at least the 49th, at about 2 minutes an
-iteration. The markers' places are not known, because the router writes its
-report only at the end. The hold ECO now routes again whatever markers the
-routed tile still has. A bound on the router's iterations is the next change
-to weigh; it was left out of this run's flow so that the committed scripts
-rebuild this run's database. The causes to look at next are the
-denser L (55.4% placed, against 52.6% in ``tile-place-1``) and the M5
-straps at half the pitch, which take M5 tracks beside the M2 to M5 via stacks.
+from the 21st iteration on, at about 2 minutes an iteration, and ended after
+4 hours 14 minutes of routing with those 2 markers::
 
-Not run on this database: finish, views, sign-off, the scan shift simulation
-on the final netlist and flat timing.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0200] Skipping iteration 63
+   [INFO DRT-0198] Complete detail routing.
+   detail_route: 2 DRC markers after the last iteration
+
+Both are metal-spacing markers on M2 between the port net ``coef_c[3]`` and
+the outline's obstruction at the notch wall (x = 97.2 um, at y = 8.95 and
+19.16 um), so the router reaches that pin on M2 along the wall and cannot
+keep its spacing to the edge. The hold ECO now routes again whatever markers
+the routed tile still has. A keep-out for M2 along the notch wall and a bound
+on the router's iterations are the next changes to weigh; the bound was left
+out of this run's flow so that the committed scripts rebuild this run's
+database.
+
+Routed tile before the ECO
+--------------------------
+
+The hold ECO (``make views-tile``) then started on the routed database. Its
+guides' estimate before repair read::
+
+   eco: routed fast setup WNS 293.5 ps, TNS 0.0 ps, hold WNS -0.5 ps, TNS -0.9 ps
+   eco: 391 new cells, 720 moved, 1157 nets unrouted
+
+Its incremental route had not finished when this record was written. To read
+the routed tile's extracted timing meanwhile, ``flow/tile/finish.tcl`` ran
+unchanged on the routed database without the ECO, in a folder of its own
+(``build/tile_probe``)::
+
+   finish: 45698 cells, 5986.2 um2, LVT 45623, RVT 0, SLVT 75 (0.2%)
+   finish: slow setup WNS 9.7 ps, TNS 0.0 ps, hold WNS -2.1 ps, TNS -4.0 ps
+   finish: fast setup WNS 308.2 ps, TNS 0.0 ps, hold WNS -5.5 ps, TNS -128.3 ps
+
+.. image:: img/tile_route2.png
+   :width: 480
+
+Setup at SS is met on the routed and extracted tile, +9.7 ps against -41.5 ps
+in ``tile-route-1``. Hold misses by 5.5 ps at FF and 2.1 ps at SS, on the
+input ports ``coef_thresh`` into ``u_dfe/dfe_threshold``, which is what the
+ECO's 10 ps margin is for. The cells cover 57.4% of the L before the ECO. The
+picture is drawn from that database with ``flow/report/dump_boxes.py`` and
+``layout_image.py``.
+
+Not run on this database: the ECO's end, views, sign-off, the scan shift
+simulation on the final netlist, flat timing and static IR.

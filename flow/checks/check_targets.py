@@ -107,7 +107,8 @@ def chain_loads(net, depth=0):
                 others.append(iterm)
         elif iterm.getMTerm().getName() == "SI":
             shifts.append(iterm)
-        elif REPEATER.match(inst.getMaster().getName()) and depth < 8:
+        # Hold repair after the tree can put more than eight buffers on one scan path
+        elif REPEATER.match(inst.getMaster().getName()) and depth < 64:
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
                     more = chain_loads(output.getNet(), depth + 1)
