@@ -99,6 +99,11 @@ repeaters and hold repair had put more on some scan paths. The scan shift
 simulation traced and flushed the same chains. The tracer now follows up to
 64 repeaters.
 
+The parasitics join of ``make flat-sta`` stopped on its first use with the
+routed tile's extracted SPEF, which is in ns, pF and ohm, while the top's
+estimated SPEF is in ps, fF and kohm (``join_spef: FAIL the units differ``).
+It now scales the tile's values to the top's units.
+
 Targets on the tree-stage databases
 -----------------------------------
 

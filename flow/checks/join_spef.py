@@ -4,6 +4,7 @@ import re
 import sys
 
 UNITS = ("*T_UNIT", "*C_UNIT", "*R_UNIT")
+SCALE = {"*C_UNIT": {"PF": 1e-12, "FF": 1e-15}, "*R_UNIT": {"OHM": 1.0, "KOHM": 1e3}}
 TILE_PIN = re.compile(r"^(u_tile\d+):(.+)$")
 
 
@@ -68,8 +69,20 @@ top_path, tile_path, out_path = sys.argv[1:4]
 top_header, top_units, top_nets = read_spef(
     top_path, lambda net: any(TILE_PIN.match(entry[1]) for entry in net["conn"] if entry[0] == "*I"))
 _, tile_units, tile_nets = read_spef(tile_path, lambda net: any(entry[0] == "*P" for entry in net["conn"]))
-if top_units != tile_units:
-    sys.exit(f"join_spef: FAIL the units differ, {top_units} against {tile_units}")
+
+# Scale the tile's values to the top's units
+# OpenROAD writes estimated parasitics in ps, fF and kohm, and extracted ones in ns, pF and ohm.
+def unit(units, kind):
+    number, name = units.get(kind, "? ?").split()[:2]
+    if name.upper() not in SCALE[kind]:
+        sys.exit(f"join_spef: FAIL unknown {kind} {units.get(kind)}")
+    return float(number) * SCALE[kind][name.upper()]
+
+
+cap_scale = unit(tile_units, "*C_UNIT") / unit(top_units, "*C_UNIT")
+res_scale = unit(tile_units, "*R_UNIT") / unit(top_units, "*R_UNIT")
+if cap_scale != 1 or res_scale != 1:
+    print(f"join_spef: tile values scaled by {cap_scale:g} (capacitance) and {res_scale:g} (resistance)")
 tile_port_net = {}
 for net in tile_nets.values():
     for entry in net["conn"]:
@@ -114,10 +127,10 @@ for name, net in sorted(top_nets.items()):
             if inner[0] == "*I":
                 conn.append(["*I", f"{tile}/{inner[1]}"] + inner[2:])
         for line in segment["cap_lines"]:
-            caps.append([local[line[0]], line[-1]])
+            caps.append([local[line[0]], f"{float(line[-1]) * cap_scale:g}"])
         for line in segment["res_lines"]:
-            resistors.append([local[line[0]], local[line[1]], line[-1]])
-        total += segment["cap"]
+            resistors.append([local[line[0]], local[line[1]], f"{float(line[-1]) * res_scale:g}"])
+        total += segment["cap"] * cap_scale
     for line in net["cap_lines"]:
         caps.append([rename.get(line[0], line[0]), line[-1]])
     for line in net["res_lines"]:
