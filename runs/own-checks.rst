@@ -104,6 +104,56 @@ routed tile's extracted SPEF, which is in ns, pF and ohm, while the top's
 estimated SPEF is in ps, fF and kohm (``join_spef: FAIL the units differ``).
 It now scales the tile's values to the top's units.
 
+Flat timing and scan with the routed tile
+-----------------------------------------
+
+``make flat-sta`` ran with the routed tile of run ``tile-route-2`` before its
+hold ECO (netlist and extracted SPEF from ``build/tile_probe``) and the top's
+tree-stage netlist with estimated parasitics. Figures in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+     - top to tile
+     - tile to top
+     - inside a tile
+     - inside the top
+   * - func SS
+     - -574.9
+     - -36.4
+     - -21.1
+     - -36.4
+     - +11.4
+     - -17.2
+   * - func FF
+     - -217.7
+     - -95.2
+     - -59.5
+     - -95.2
+     - -5.0
+     - -89.5
+   * - shift SS
+     - -13.5
+     - -640.9
+     - -21.1
+     - +37.1
+     - +11.4
+     - -640.9
+
+Hold inside the routed tile reads -5.0 ps at FF flat, against -5.5 ps in the
+tile's own extracted timing, so the tile's hold ECO is what it needs. The
+misses across the boundary and inside the top stay as they were on the
+tree-stage databases, since the top is the same. The other sessions (shift at
+FF, capture) had not finished when this was written.
+
+``make scan-sim`` on the same routed tile netlist and the top's tree-stage
+netlist passed from all three starts in 650 s: 140 chains traced and measured
+(longest 303 flops), loads of 2,424 pulses, every flush and pulse count as
+expected.
+
 Targets on the tree-stage databases
 -----------------------------------
 
