@@ -142,12 +142,34 @@ tree-stage netlist with estimated parasitics. Figures in ps:
      - +37.1
      - +11.4
      - -640.9
+   * - shift FF
+     - +144.0
+     - -396.6
+     - -58.4
+     - -17.1
+     - -5.0
+     - -396.6
+   * - capture SS
+     - -442.6
+     - -568.9
+     - -21.1
+     - -36.4
+     - +11.4
+     - -568.9
+   * - capture FF
+     - +91.9
+     - -349.1
+     - -59.5
+     - -95.2
+     - -5.0
+     - -349.1
 
-Hold inside the routed tile reads -5.0 ps at FF flat, against -5.5 ps in the
-tile's own extracted timing, so the tile's hold ECO is what it needs. The
-misses across the boundary and inside the top stay as they were on the
-tree-stage databases, since the top is the same. The other sessions (shift at
-FF, capture) had not finished when this was written.
+Every session had no unconstrained endpoint and no driver with loads left
+without parasitics, and every session failed. Hold inside the routed tile
+reads -5.0 ps at FF flat in every mode, against -5.5 ps in the tile's own
+extracted timing, so the tile's hold ECO is what it needs there. The misses
+across the boundary and inside the top stay as they were on the tree-stage
+databases, since the top is the same.
 
 ``make scan-sim`` on the same routed tile netlist and the top's tree-stage
 netlist passed from all three starts in 650 s: 140 chains traced and measured
