@@ -126,7 +126,10 @@ guides' estimate before repair read::
    eco: routed fast setup WNS 293.5 ps, TNS 0.0 ps, hold WNS -0.5 ps, TNS -0.9 ps
    eco: 391 new cells, 720 moved, 1157 nets unrouted
 
-Its incremental route had not finished when this record was written. To read
+Its incremental route had not finished when this record was written: the
+first of its iterations left 2,340 markers, since the 720 moved cells took
+their routed neighbours' nets with them. Placing the hold buffers without
+moving routed cells is the next change to weigh. To read
 the routed tile's extracted timing meanwhile, ``flow/tile/finish.tcl`` ran
 unchanged on the routed database without the ECO, in a folder of its own
 (``build/tile_probe``)::
