@@ -1,9 +1,8 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 2039f51. It is the RTL of the tile's second
-routed run (``tile-route-2``) and of the top's first routed run
-(``top-route-1``). The last change before the freeze duplicated the whitening
+The RTL is frozen at commit 2039f51. It is the RTL of the tile's run
+``tile-route-2`` and of the top's run ``top-route-1``. The last change before the freeze duplicated the whitening
 coefficient register for each group of seven positions, because every failing
 endpoint of run ``tile-route-1`` started at that one register.
 
