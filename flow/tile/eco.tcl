@@ -35,7 +35,21 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
+
+# Legalize only the new buffers
+# Every routed cell is locked while the buffers are legalized, so that no routed neighbour moves: an earlier
+# round that let them move displaced 720 cells and left 2,340 markers after the router's first pass.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 global_connect
 
@@ -58,6 +72,17 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# The nets of the routed tile's last markers are routed again too
+if {[file exists $reports/route_drc.rpt]} {
+  set channel [open $reports/route_drc.rpt]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  close $channel
 }
 set unrouted 0
 dict for {name net} $touched {

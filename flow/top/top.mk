@@ -4,7 +4,8 @@ TOP := build/eec_top
 TOP_REPORTS := $(TOP)/reports
 TOP_LOGS := $(TOP)/logs
 TOP_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-TOP_SDC_FILES := $(wildcard flow/sdc/eec_top.*.sdc)
+# The flow times the functional mode only, so the test modes' files leave its stages alone.
+TOP_SDC_FILES := flow/sdc/eec_top.func.sdc flow/sdc/eec_top.common.sdc
 
 # Six threads on cores of their own
 TOP_CPUS ?= 6-11
