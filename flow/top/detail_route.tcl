@@ -7,8 +7,10 @@ set reports $::env(TOP_REPORTS)
 lassign [split $::env(TOP_SIGNAL_LAYERS) -] bottom_layer top_layer
 
 # Route on the global guides, signals no higher than M7
+# The router stops after 30 iterations, since it writes nothing before it ends, and the tile's route spent its
+# last 40 of 64 iterations on 2 markers.
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -verbose 1
+  -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Repair antennas and route the diodes
 # The kit's technology LEF has no antenna rules, so this normally finds nothing.

@@ -44,7 +44,14 @@ puts "global_route: $blockages M6 blockages over the tiles"
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
 set congestion $reports/congestion.rpt
 file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# Route the critical tenth of the nets on the low-resistance layers
+# Long nets cross the die only in the 10 um strips between the rows, and without timing the router left the
+# coefficient broadcast on M2 there, with single wire segments of over 800 ps. The router ranks nets by the
+# slack of the placed wires.
+estimate_parasitics -placement
+global_route -congestion_report_file $congestion -allow_congestion -verbose -critical_nets_percentage 10 \
+  -resistance_aware
 
 # Stop on any overflowed edge
 proc count_overflow {report} {
