@@ -59,8 +59,10 @@ Each check that the project writes was run once on a bad input and failed.
      - no control output or control register X or Z after each reset alone
        and both together, in mid-traffic, with an access in the first cycle
        after each reset (Icarus, from X)
-     - PASS, four runs, about 90 items judged in each, 702 to 736 words
-       delivered per run, on the frozen RTL
+     - FAIL in two of four runs (``order=both``, and both resets with
+       ``rst_n`` inside ``presetn``), from the check of the first access
+       after a reset that ``rst_n`` took part in; no item judged unknown, 707
+       words delivered in the last run, on the frozen RTL
      - a run-time copy of ``eec_adapt.sv`` without the ``word_index`` reset:
        both affected runs failed with 14 unknown items each, exit 2
    * - ``flat_sta.tcl`` (``make flat-sta``)
@@ -298,12 +300,29 @@ Every session had no unconstrained endpoint. What the failing paths show:
 Findings of the reset simulation
 --------------------------------
 
-The simulation judges unknown values only, and it passes. It also showed a
-fault against the interface description that no check judges yet: when
+The simulation showed a fault against the interface description: when
 ``rst_n`` falls while ``presetn`` is asserted, ``STATUS.core_reset`` never
 rises, and a ``COEF_C`` read set up in the first ``pclk`` cycle after
 ``presetn`` rises completes after 8 cycles without ``pslverr``. The data
-returned is the reset value, so nothing stale leaks. The fault is open.
+returned is the reset value, so nothing stale leaks. The testbench now checks
+that this first access ends with ``pslverr`` whenever ``rst_n`` took part, and
+it fails in both runs where the resets overlap::
+
+   reset-sim: [order=both,core_cycles=20,apb_cycles=4] access in the first pclk cycle after it: 0x000000ff, pslverr 0
+   reset-sim: [order=both,core_cycles=20,apb_cycles=4] FAIL both: a COEF_C read in the first pclk cycle after rst_n completed without pslverr at 86.370 ns
+
+The cause is in ``eec_regs``: the ``clk`` side clears its request once it
+sees ``apb_hold``, which ``presetn`` sets, while the APB side's synchronizer
+of that request is held in reset by ``presetn``, so the request can be gone
+before the APB side samples it. A trial fix kept the request until the APB
+side's reset episode had crossed back, and let the request's synchronizer
+sample through ``presetn`` after its first cycle. It passed this simulation,
+the bench (15 of 15) and the mutants (26 of 30, 18 of 20 in control logic),
+but its reset simulation only passed after the ``core`` order was changed to
+give both resets once before the test, since an APB domain brought up alone
+then takes in the unknown request of a ``clk`` domain that was never reset.
+That change would have dropped a case that the check covers, so the fix was
+not applied. The fault is open.
 
 The simulation is RTL in Icarus, which takes an unknown ``if`` condition as
 false, so an X on a condition can be hidden. The list of judged flops is

@@ -148,5 +148,63 @@ ECO's 10 ps margin is for. The cells cover 57.4% of the L before the ECO. The
 picture is drawn from that database with ``flow/report/dump_boxes.py`` and
 ``layout_image.py``.
 
-Not run on this database: the ECO's end, views, sign-off, the scan shift
-simulation on the final netlist, flat timing and static IR.
+Hold ECO without moving routed cells
+------------------------------------
+
+The ECO was then changed to lock every routed cell while the new buffers are
+legalized, and to route again the nets of the routed tile's markers
+(``coef_c[3]``). It ran at commit c7126fd on six threads (``make eco-tile``,
+then ``make views-tile``)::
+
+   eco: routed fast setup WNS 293.5 ps, TNS 0.0 ps, hold WNS -0.5 ps, TNS -0.9 ps
+   [INFO RSZ-0032] Inserted 391 hold buffers.
+   eco: 391 new cells, 0 moved, 1 nets unrouted
+   eco: 0 DRC markers after the last iteration
+   finish: 46089 cells, 6014.7 um2, LVT 46014, RVT 0, SLVT 75 (0.2%)
+   finish: slow setup WNS 9.9 ps, TNS 0.0 ps, hold WNS -3.7 ps, TNS -3.7 ps
+   finish: fast setup WNS 308.0 ps, TNS 0.0 ps, hold WNS -7.2 ps, TNS -65.9 ps
+
+The resizer had already taken the wires off the nets that it split, so only
+``coef_c[3]`` lost its wires by the script. The router needed four passes and
+55 minutes (618, 153, 139 and then 0 markers), and the two markers at the
+notch wall went with the reroute of ``coef_c[3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed and extracted
+     - before the ECO
+     - after the ECO
+   * - SS setup WNS (ps)
+     - +9.7
+     - +9.9
+   * - SS hold WNS (ps)
+     - -2.1
+     - -3.7
+   * - FF hold WNS, TNS (ps)
+     - -5.5, -128.3
+     - -7.2, -65.9
+   * - DRC markers
+     - 2
+     - 0
+   * - cells, cell area (um2)
+     - 45,698, 5,986.2
+     - 46,089, 6,014.7
+
+Hold is still missed on the same ports. The repair worked on the guides'
+estimate, which read the routed tile's worst hold at -0.5 ps where extraction
+reads -5.5 ps, so its 10 ps margin did not reach these ports. Every one of the 20 worst is a ``coef_thresh`` input into
+``u_dfe/dfe_threshold`` through its port buffer alone, for example::
+
+   20.0  152.1 v input external delay
+   18.6  172.9 v input3033/Y (BUFx2_ASAP7_75t_L)
+    5.8  178.7 v u_dfe/dfe_threshold[16]$_DFF_P_/D (SDFHx2_ASAP7_75t_L)
+  175.4  175.4   clock network delay (propagated)
+   -7.2   slack (VIOLATED)
+
+A second round that reads the extracted parasitics (as sign-off's ECO rounds
+do) is the next change to weigh. The cells cover 57.7% of the L. The routed
+tile's abstract is byte for byte the one that the top was built on.
+
+Not run on this database: the scan shift simulation on the final netlist, flat
+timing and static IR outside sign-off.

@@ -366,6 +366,9 @@ module eec_reset_tb;
       pulse_apb();
     apb_access(1'b0, order == "apb" ? ADDR_CTRL : ADDR_COEF_C, '0, value, error, order != "core");
     $display("reset-sim: access in the first pclk cycle after it: 0x%08h, pslverr %b", value, error);
+    // Expect an error whenever rst_n took part, since the crossing is still held after it
+    if (order != "apb" && error !== 1'b1)
+      fail("a COEF_C read in the first pclk cycle after rst_n completed without pslverr");
     wait_crossing();
     delivered = words_delivered;
     fork
