@@ -395,7 +395,9 @@ shift (``test_mode`` = 1, ``scan_en`` = 1) and scan capture (``test_mode`` = 1,
 
 In both test modes the APB domain runs on the top's gated ``clk`` instead of
 ``pclk``, and the tester holds ``psel`` and ``penable`` low and ``presetn``
-high. ``prdata``, ``pready`` and ``pslverr`` are then held to an output budget of
+high. ``pwrite``, ``paddr`` and ``pwdata`` then reach only the held request
+registers, and the tester may drive them like the equalizer lanes.
+``prdata``, ``pready`` and ``pslverr`` are held to an output budget of
 2.0 ns against ``clk`` and carry no function.
 
 In shift, a counter of eight phases on the free-running ``clk`` advances once
@@ -405,6 +407,12 @@ k, and the top's own chains on phase 0. ``rst_n`` sets the counter to phase 0,
 and ``scan_phase`` is high while it is at phase 0. Scan data for tile k's chains
 is therefore launched and captured on pulses 8i+k+1 of a load, counted from 1,
 and the top's with tile 0's.
+
+In shift the registers behind the equalizer, FEC and APB data ports move only
+on the top's pulses at phase 0, and the budgets of these ports count from those
+pulses. ``rst_n`` and ``scan_phase`` are still timed against every ``clk``
+edge, because the first reset register and the phase counter run on the
+free-running ``clk``.
 
 Test sequence
 ~~~~~~~~~~~~~

@@ -38,6 +38,12 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
+# Chain inputs of the top's flops
+# Capture holds scan_en at 0, so scan_en_int holds SE low on every scan flop of the top and each samples D. Paths
+# between registers into SI therefore never load data here, and shift times them on the phase clocks. The chain
+# heads from scan_in keep their hold check above.
+set_false_path -from [all_registers] -to [get_pins */SI]
+
 # APB address and data on clk
 # With psel low these reach only the held request registers, which run on clk_top here, so the tester
 # drives them like the equalizer lanes.

@@ -55,20 +55,31 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[139:128]}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out[139:128]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[139:128]}]
 
-# Equalizer, FEC, reset and phase flag on clk
+# Reset and phase flag on clk
+# Their registers, the first reset register and the phase counter, run on the free-running clk.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 400 [get_ports {eq_valid eq_data[*] rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {eq_valid eq_data[*] rst_n}]
-set_output_delay {*}$outside -max 490 [get_ports {fec_valid fec_data[*] scan_phase}]
-set_output_delay {*}$outside -min 0 [get_ports {fec_valid fec_data[*] scan_phase}]
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_output_delay {*}$outside -max 490 [get_ports scan_phase]
+set_output_delay {*}$outside -min 0 [get_ports scan_phase]
 
-# APB address and data on clk
-# With psel low these reach only the held request registers, which shift on scan_clk_top here, so the
-# tester drives them like the equalizer lanes.
+# Equalizer and FEC on the top phase clock
+# The pocket input registers and the output registers behind these ports shift on scan_clk_top, so their budgets
+# count from that clock's arrival and not from the phase counter's.
+set outside [at_mean_arrival scan_clk_top]
+set_input_delay {*}$outside -max 400 [get_ports {eq_valid eq_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {eq_valid eq_data[*]}]
+set_output_delay {*}$outside -max 490 [get_ports {fec_valid fec_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {fec_valid fec_data[*]}]
+
+# APB address and data on the top phase clock
+# With psel low these reach only the held request registers, which shift on scan_clk_top through the APB clock
+# mux, so the tester drives them like the equalizer lanes.
 set_input_delay {*}$outside -max 400 [get_ports {pwrite paddr[*] pwdata[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {pwrite paddr[*] pwdata[*]}]
 
 # APB outputs on the test budget
+set outside [at_mean_arrival clk]
 set_output_delay {*}$outside -max 0 [get_ports {prdata[*] pready pslverr}]
 set_output_delay {*}$outside -min 0 [get_ports {prdata[*] pready pslverr}]
 # The outputs carry no function in the test modes and are strobed 2.0 ns after the clk edge, which is more
