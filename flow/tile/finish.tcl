@@ -2,9 +2,10 @@
 
 set ::env(CORNERS) "slow fast"
 source flow/common/read_liberty.tcl
-read_db $::env(TILE_BUILD)/5_3_eco.odb
+read_db $::env(FINISH_INPUT)
 set_thread_count 6
 set build $::env(TILE_BUILD)
+set stem $::env(FINISH_STEM)
 set reports $build/reports
 
 # Fill every free site and connect it
@@ -21,11 +22,11 @@ check_placement -verbose
 
 # Write the database, DEF and netlist before extraction
 # extract_parasitics drops the router's patches from the block, so nothing is written after it.
-write_db $build/6_final.odb
-write_def $build/6_final.def
+write_db $build/$stem.odb
+write_def $build/$stem.def
 set physical_masters [concat $fillers $tap_cell]
-write_verilog -remove_cells $physical_masters $build/6_final.v
-puts "finish: wrote 6_final.odb, 6_final.def and 6_final.v"
+write_verilog -remove_cells $physical_masters $build/$stem.v
+puts "finish: wrote $stem.odb, $stem.def and $stem.v"
 
 # Count the logic cells by Vt flavour
 set counts [dict create L 0 R 0 SL 0]
@@ -49,27 +50,27 @@ puts [format "finish: %d cells, %.1f um2, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cel
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach tag {SS TT FF} {
-  write_spef $build/6_final_$tag.spef
+  write_spef $build/${stem}_$tag.spef
 }
-puts "finish: wrote 6_final_SS.spef, 6_final_TT.spef and 6_final_FF.spef"
+puts "finish: wrote the SPEF of $stem for SS, TT and FF"
 
 # Time the extracted tile at SS and FF
 # The SPEF is read again after the SDC, since a load set after it is timed wrongly until then.
-read_spef -corner slow $build/6_final_SS.spef
-read_spef -corner fast $build/6_final_FF.spef
+read_spef -corner slow $build/${stem}_SS.spef
+read_spef -corner fast $build/${stem}_FF.spef
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-read_spef -corner slow $build/6_final_SS.spef
-read_spef -corner fast $build/6_final_FF.spef
+read_spef -corner slow $build/${stem}_SS.spef
+read_spef -corner fast $build/${stem}_FF.spef
 foreach corner {slow fast} {
   puts [format "finish: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
-report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-report_clock_skew -setup -digits 1 > $reports/final_skew.txt
-report_clock_skew -hold -digits 1 >> $reports/final_skew.txt
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/${stem}_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/${stem}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stem}_electrical.txt
+report_clock_skew -setup -digits 1 > $reports/${stem}_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/${stem}_skew.txt
 report_design_area
 puts "finish: done"

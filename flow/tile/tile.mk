@@ -161,17 +161,33 @@ $(TILE)/stamps/eco.md5: $(TILE)/5_2_route.odb flow/tile/eco.tcl $(TILE_SDC_FILES
 $(TILE)/5_3_eco.odb: $(TILE)/stamps/eco.md5
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/tile/eco.tcl)
 
+# Fill and extract the ECO's database, for a second hold repair on the extracted wires
+TILE_EXTRACT := $(TILE)/5_4_extract.odb $(TILE)/5_4_extract.def $(TILE)/5_4_extract.v \
+  $(foreach corner,SS TT FF,$(TILE)/5_4_extract_$(corner).spef)
+
+$(TILE)/stamps/extract.md5: $(TILE)/5_3_eco.odb flow/tile/finish.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TILE_EXTRACT) &: $(TILE)/stamps/extract.md5
+	$(call run_stage,5_4_extract,FINISH_INPUT=$(TILE)/5_3_eco.odb FINISH_STEM=5_4_extract $(OPENROAD) flow/tile/finish.tcl)
+
+$(TILE)/stamps/hold.md5: $(TILE)/5_4_extract.odb flow/tile/hold.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TILE)/5_5_hold.odb: $(TILE)/stamps/hold.md5
+	$(call run_stage,5_5_hold,$(OPENROAD) flow/tile/hold.tcl)
+
 # Fill, final database, netlist and parasitics, then the GDS with the kit's cells
 TILE_FINAL := $(TILE)/6_final.odb $(TILE)/6_final.def $(TILE)/6_final.v \
   $(foreach corner,SS TT FF,$(TILE)/6_final_$(corner).spef)
 
 finish-tile: $(TILE)/6_final.gds
 
-$(TILE)/stamps/finish.md5: $(TILE)/5_3_eco.odb flow/tile/finish.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
+$(TILE)/stamps/finish.md5: $(TILE)/5_5_hold.odb flow/tile/finish.tcl $(TILE_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TILE_FINAL) &: $(TILE)/stamps/finish.md5
-	$(call run_stage,6_finish,$(OPENROAD) flow/tile/finish.tcl)
+	$(call run_stage,6_finish,FINISH_INPUT=$(TILE)/5_5_hold.odb FINISH_STEM=6_final $(OPENROAD) flow/tile/finish.tcl)
 
 $(TILE)/6_final.gds: $(TILE)/6_final.def flow/tile/stream.py
 	$(call run_stage,6_stream,klayout -b -r flow/tile/stream.py -rd in_def=$< -rd out_gds=$(@:.gds=.tmp.gds))

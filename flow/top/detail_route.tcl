@@ -4,19 +4,51 @@ source [file dirname [info script]]/../common/read_liberty.tcl
 read_db $::env(TOP_BUILD)/5_1_grt.odb
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set reports $::env(TOP_REPORTS)
-lassign [split $::env(TOP_SIGNAL_LAYERS) -] bottom_layer top_layer
 
-# Route on the global guides, signals no higher than M7
+# Give each off-track M5 pin of a tile a track of its own
+# The mirrored tiles' origins put their M5 pins a quarter pitch (12 nm) off the top's M5 tracks, and the router
+# then found no access point on some of them (DRT-0073 on blk_data[0] and blk_data[100]). A one-track pattern
+# through each such pin lets the router reach it from the pin's own line.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set grid [$block findTrackGrid $m5]
+lassign [$grid getGridPatternX 0] track_origin track_count track_step
+set pin_tracks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        lappend layers [[$geometry getTechLayer] getName]
+      }
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {"M5" in $layers && ($x - $track_origin) % $track_step != 0 && $x ni $pin_tracks} {
+      lappend pin_tracks $x
+    }
+  }
+}
+foreach x $pin_tracks {
+  $grid addGridPatternX $x 1 $track_step
+}
+puts "detail_route: [llength $pin_tracks] M5 tracks added through off-track tile pins"
+
+# Route on the global guides, within the signal layers set above
 # The router stops after 30 iterations, since it writes nothing before it ends, and the tile's route spent its
 # last 40 of 64 iterations on 2 markers.
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Repair antennas and route the diodes
 # The kit's technology LEF has no antenna rules, so this normally finds nothing.
 if {[repair_antennas]} {
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
 }
 set antenna_nets [check_antennas -report_file $reports/antenna.txt]
 puts "detail_route: $antenna_nets nets break the antenna rules"
