@@ -186,3 +186,26 @@ Faults found in implementation
        over each L takes its place. The south margin is 10 um (24,598 in the
        same trial), which makes the die 201.7 um tall instead of 196.8 um.
      - run ``top-route-1``, global route with no overflow on any layer
+   * - I2
+     - The mirrored tiles' M5 pins lie 12 nm off the top's M5 tracks, since
+       the floorplan moves each mirrored tile by 0.108 um, which is 0.012 um
+       off a whole number of M5 pitches (0.048 um). The detailed router found
+       no access point on ``blk_data[0]`` and ``blk_data[100]`` of every
+       mirrored tile and stopped (DRT-0073).
+     - serious
+     - A mirror offset on the M5 pitch (0.096 or 0.144 um). Until the floorplan
+       is redone, the top's detailed route adds a one-track pattern through
+       each of the 364 off-track pin positions, with which pin access passes.
+     - run ``top-route-2``, pin access; open for the floorplan
+   * - I3
+     - The south-east pocket forms tile 2's blocks from the last lanes of
+       tile 1 as context, and those lanes enter the south edge below tile 1's
+       pocket, so they can only run east in the 10 um south margin or over the
+       tiles. After the repair at global
+       route, ``eq_data[179]``'s wire held 197 um of M6 and 206 um of M7 for
+       60 um of distance, and missed setup by 358.9 ps at SS.
+     - serious
+     - Open: room for the context lanes in the south margin, or the lanes'
+       ports moved to the pocket that uses them, and the repair's incremental
+       route run with the critical-net ranking.
+     - run ``top-route-2``, global route

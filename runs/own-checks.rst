@@ -297,6 +297,43 @@ Every session had no unconstrained endpoint. What the failing paths show:
   ``u_adapt/live_t[18]``, and hold by 568.9 ps on a scan path into
   ``u_regs/coef_t_value[11]/SI``, which is still timed in capture.
 
+The shift and capture constraints were then mended at commit 58ded9c. In
+shift, the equalizer, FEC and APB data ports count from ``scan_clk_top``,
+whose registers they reach, and ``rst_n`` and ``scan_phase`` stay on ``clk``.
+Capture drops register-to-SI paths, since ``scan_en`` held at 0 puts all
+3,660 scan enables of the top at 0 (read in ``sta`` with the capture
+constraints). The same files gave, with the tile netlist of the routed tile
+before its hold ECO (``build/tile_probe``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - before: setup WNS / TNS, hold WNS / TNS
+     - after
+   * - shift SS
+     - -13.5 / -13.5, -640.9 / -65,441.6
+     - +23.6 / 0, -568.9 / -38,871.7
+   * - shift FF
+     - +144.0 / 0, -396.6 / -81,050.0
+     - +154.1 / 0, -349.1 / -39,458.9
+   * - capture SS
+     - -442.6 / -28,958.3, -568.9 / -40,148.1
+     - -442.6 / -28,958.3, -551.6 / -35,211.2
+   * - capture FF
+     - +91.9 / 0, -349.1 / -60,469.4
+     - +91.9 / 0, -330.2 / -54,152.4
+
+What is left in the test modes comes from the top's clock tree: in capture
+at SS, ``u_regs/held_index[0]`` is clocked at 1,363.6 ps and
+``u_adapt/live_t[18]`` at 647.3 ps, because 37 delay buffers that the tree
+builder put before the APB clock mux's test input (about 630 ps) follow the
+``clk_top`` leaf. The capture setup miss, the shift hold misses on chain
+paths into the APB registers and the capture hold misses on ``paddr``,
+``pwdata`` and ``pwrite`` are real paths of those modes and stay as misses.
+The fix belongs to the top's tree, which must end the APB branch's test path
+at the arrival of the rest of ``clk_top``.
+
 Findings of the reset simulation
 --------------------------------
 
