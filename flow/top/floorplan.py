@@ -24,10 +24,11 @@ NORTH_STRIP = 10.0
 HALO = 1.0
 
 # Tile origins
-# Origins on 0.432 um (9 M5 tracks, 8 sites) keep a tile's M4 and M5 pins on the top's tracks. A mirrored
-# tile needs 0.108 um more, because its width is 0.012 um off the M5 pitch.
+# Origins on 0.432 um (9 M5 tracks, 8 sites) keep a tile's M4 and M5 pins on the top's tracks in both
+# orientations. The tile's width is half an M5 pitch over a whole number of pitches, and its M5 pins sit a
+# quarter pitch into theirs, so a mirrored pin lands on a track too. An earlier offset of 0.108 um for the
+# mirrored tiles put their M5 pins a quarter pitch off, where the router found no access point on some.
 ORIGIN_GRID = 0.432
-MIRROR_OFFSET = 0.108
 ROW_GRID = 0.048
 
 # Columns west to east, N where the notch is at the south-east corner and FN where it is mirrored
@@ -224,12 +225,11 @@ columns = len(COLUMN_ORIENT)
 # Align the columns and rows
 column_x = []
 for column in range(columns):
-    offset = 0.0 if COLUMN_ORIENT[column] == "R0" else MIRROR_OFFSET
     start = SIDE_MARGIN if column == 0 else column_x[-1] + tile_width
     if column == 0:
-        column_x.append(snap_up(start, ORIGIN_GRID, offset))
+        column_x.append(snap_up(start, ORIGIN_GRID))
     else:
-        column_x.append(round(offset + ((start + CHANNEL - offset) // ORIGIN_GRID) * ORIGIN_GRID, 3))
+        column_x.append(round(((start + CHANNEL) // ORIGIN_GRID) * ORIGIN_GRID, 3))
 south_y = snap_up(SOUTH_MARGIN, ROW_GRID)
 north_y = round(((south_y + tile_height + CHANNEL) // ROW_GRID) * ROW_GRID, 3)
 row_y = {"south": south_y, "north": north_y}

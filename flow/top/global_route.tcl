@@ -82,6 +82,8 @@ estimate_parasitics -global_routing
 report_slack "routed"
 
 # Repair on the routed wires and route the changes
+# The changed nets are routed again with the same ranking, which the first repair's route went without: its
+# context lanes then crossed the south margin over the tiles, on 400 um of wire for 60 um.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
@@ -92,7 +94,8 @@ if {[catch {check_placement -verbose -report_file $reports/grt_place_check.json}
   exec python3 [file dirname [info script]]/placement_findings.py $reports/grt_place_check.json {*}$tiles >@ stdout
 }
 global_connect
-global_route -end_incremental -congestion_report_file $congestion -allow_congestion
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 10 \
+  -resistance_aware
 set overflow [count_overflow $congestion]
 if {$overflow > 0} {
   error "global_route: $overflow overflowed regions after repair in $congestion"
