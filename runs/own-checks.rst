@@ -44,10 +44,12 @@ Each check that the project writes was run once on a bad input and failed.
        8i+k+1 and the top on phase 0, ``scan_phase`` at phase 0 before and
        after each load, every stagger gate pulsed in capture, the same
        captured data from zero, one and random starts (Verilator)
-     - not run on the final netlists, which do not exist yet. PASS from all
-       three starts on the tile after global route (run ``tile-route-2``) and
-       the top after its tree (run ``top-route-1``): tile chains 259 to 260
-       flops, the top's 302 to 303, so a load is 8 x 303 pulses; 696 s
+     - not run on the top's final netlist, which does not exist yet. PASS
+       from all three starts on the routed tile after its first hold round
+       and the top after its tree (run ``top-route-3``, with the mirrored
+       tiles moved): 140 chains, tile chains 259 to 260 flops, the top's 302
+       to 303, so a load is 8 x 303 pulses; 675 s. Earlier PASS on the tile
+       after global route and the top of ``top-route-1``, 696 s
      - the top before stitching (``chain 128: 0 scan loads``, FAIL with 14
        errors); one SI of the tile cut (``chain 4: stops after 136 flops``);
        tile 0's stagger gate with its test enable on ``scan_en``, the fault of
@@ -76,8 +78,12 @@ Each check that the project writes was run once on a bad input and failed.
    * - ``check_targets.py`` (``make check-targets``)
      - tile latency, event window, tile utilization 58% within 2 points,
        channels, SLVT at each level, chains at each level
-     - not run on the routed databases. On the tree-stage databases every
-       target passed (table below)
+     - PASS on the final tile (run ``tile-route-2`` after its second hold
+       round) and the top after its tree (run ``top-route-3``): utilization
+       57.7% of the L (6,021.4 of 10,432.0 um2), SLVT 0.2% of the tile's
+       cells and 0.7% of the top's, channels 9.72 to 10.00 um, chains of 260
+       and 303 flops at most, latency 14 cycles, window 881 bits. Not run on
+       a routed top, which does not exist yet
      - a missing depth netlist, a tile copy with 19,605 cells swapped to SLVT
        and one SI pin cut, and a top copy with ``u_tile1`` moved 5 um: 7
        misses, each under its key, then FAIL

@@ -202,9 +202,58 @@ reads -5.5 ps, so its 10 ps margin did not reach these ports. Every one of the 2
   175.4  175.4   clock network delay (propagated)
    -7.2   slack (VIOLATED)
 
-A second round that reads the extracted parasitics (as sign-off's ECO rounds
-do) is the next change to weigh. The cells cover 57.7% of the L. The routed
-tile's abstract is byte for byte the one that the top was built on.
+The cells cover 57.7% of the L. The routed tile's abstract is byte for byte
+the one that the top was built on. A full sign-off of this database (commit
+c7126fd, both power variants) failed only on these hold misses, by 7.13 ps at
+FF in every mode (29 of 8,332 endpoints) and 3.31 ps at SS, besides pending
+rows that no longer failed. Its func run's bench compiled a trial change of
+``eec_regs`` that was in the working tree then and was withdrawn, so that
+run's bench and power figures are not taken from here. Setup, DRC, LVS, equivalence, gate-level
+simulation, clocks and electrical rules passed.
+
+Second hold round on the extracted wires
+----------------------------------------
+
+The flow now fills and extracts the ECO's database (stage ``5_4_extract``,
+``flow/tile/finish.tcl`` under another name), repairs hold on those
+parasitics with a 6 ps margin and only the new buffers legalized (stage
+``5_5_hold``, ``flow/tile/hold.tcl``), and finishes that database. It ran at
+commit 3abf04f::
+
+   hold: extracted fast setup WNS 308.0 ps, TNS 0.0 ps, hold WNS -7.2 ps, TNS -65.9 ps
+   [INFO RSZ-0046] Found 89 endpoints with hold violations.
+   hold: 47442 cells, 0 routed cells moved
+   hold: 0 DRC markers after the last iteration
+   finish: 46181 cells, 6021.4 um2, LVT 46106, RVT 0, SLVT 75 (0.2%)
+   finish: slow setup WNS 9.5 ps, TNS 0.0 ps, hold WNS 8.8 ps, TNS 0.0 ps
+   finish: fast setup WNS 307.7 ps, TNS 0.0 ps, hold WNS 5.5 ps, TNS 0.0 ps
+
+The round added 92 BUFx2 cells (the resizer's own summary reports 9 hold
+buffers). The router needed seven passes (495, 131, 107, then 1 marker for
+three passes, then 0) and about an hour on six threads, most of it in the
+first pass over the whole tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed and extracted
+     - after the first hold round
+     - after the second
+   * - SS setup WNS (ps)
+     - +9.9
+     - +9.5
+   * - SS hold WNS (ps)
+     - -3.7
+     - +8.8
+   * - FF hold WNS, TNS (ps)
+     - -7.2, -65.9
+     - +5.5, 0
+   * - DRC markers
+     - 0
+     - 0
+   * - cells, cell area (um2)
+     - 46,089, 6,014.7
+     - 46,181, 6,021.4
 
 Not run on this database: the scan shift simulation on the final netlist, flat
 timing and static IR outside sign-off.
