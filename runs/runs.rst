@@ -132,3 +132,47 @@ clocks.
      -
      -
      - README, Using it
+   * - tile-route-2, hold rounds
+     - tile
+     - 3abf04f
+     - routed, two hold rounds, finished, views, sign-off
+     - +9.5
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,021.4
+     - tile-route-2.rst
+   * - top-route-2
+     - top
+     - f9d63f7
+     - global route and repair; detailed route stopped in its first pass
+     - -462.5
+     - -14,041.5
+     - -38.1
+     - 0
+     -
+     -
+     - top-route-2.rst
+   * - top-route-3
+     - top
+     - 11d017b
+     - global route and repair, on the routed tile's views
+     - -119.1
+     - -1,020.8
+     - -6.3
+     - 0
+     -
+     -
+     - top-route-3.rst
+   * - make ci
+     - both
+     - 11d017b
+     - bench, coverage and mutants at both levels; both flows through placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it

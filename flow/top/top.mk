@@ -226,11 +226,12 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/stream.py $(wildcard $(TILE_GDS)
 
 # Full sign-off of the routed top on the routed tile's views, with the functional and the shift workload
 # Each variant takes the tiles' power from the tile's own run of the same workload. Both go side by side and
-# finish before the result is given, so each leaves its report.
+# finish before the result is given, so each leaves its report. SIGNOFF_FLAGS=--record writes their figures
+# to runs/signoff.csv.
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 	$(call need_tile,build/so_tile_full/report.json build/so_tile_full_shift/report.json)
-	@signoff run signoff/eec_top.toml -j 3 --out build/so_top_full > build/so_top_full.log 2>&1 & func=$$!; \
-	signoff run signoff/eec_top.toml -j 3 -D activity=shift -D tile_run=so_tile_full_shift --out build/so_top_full_shift \
+	@signoff run signoff/eec_top.toml -j 3 $(SIGNOFF_FLAGS) --out build/so_top_full > build/so_top_full.log 2>&1 & func=$$!; \
+	signoff run signoff/eec_top.toml -j 3 -D activity=shift -D tile_run=so_tile_full_shift $(SIGNOFF_FLAGS) --out build/so_top_full_shift \
 	  > build/so_top_full_shift.log 2>&1 & shift=$$!; \
 	status=0; wait $$func || status=1; wait $$shift || status=1; \
 	tail -n 40 build/so_top_full.log build/so_top_full_shift.log; exit $$status
