@@ -340,6 +340,80 @@ paths into the APB registers and the capture hold misses on ``paddr``,
 The fix belongs to the top's tree, which must end the APB branch's test path
 at the arrival of the rest of ``clk_top``.
 
+Flat timing with the final tile
+-------------------------------
+
+``make flat-sta`` ran on the final tile (run ``tile-route-2`` after its second
+hold round, extracted) and the top of run ``top-route-3`` after its global
+route, with the top's parasitics estimated from placement (``make
+flat-estimate``), at commit 73ebad4. Every session failed, with no
+unconstrained endpoint (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - top to tile
+     - tile to top
+     - inside a tile
+     - inside the top
+   * - func SS
+     - -503.6 / -930.5
+     - -79.5 / -29,487.6
+     - -69.1
+     - -56.5
+     - +20.6
+     - -79.5
+   * - func FF
+     - -183.7 / -183.7
+     - -98.6 / -49,358.6
+     - -71.1
+     - -98.6
+     - +4.7
+     - -87.8
+   * - shift SS
+     - +22.5 / 0
+     - -685.5 / -47,001.5
+     - -11.9
+     - +27.4
+     - +20.6
+     - -685.5
+   * - shift FF
+     - +152.7 / 0
+     - -437.3 / -41,935.0
+     - -52.2
+     - +15.0
+     - +4.7
+     - -437.3
+   * - capture SS
+     - -446.4 / -38,464.7
+     - -664.7 / -70,136.0
+     - -67.8
+     - -56.5
+     - +20.6
+     - -664.7
+   * - capture FF
+     - +110.5 / 0
+     - -426.6 / -71,116.0
+     - -70.2
+     - -98.6
+     - +4.7
+     - -426.6
+
+Hold inside the tiles now holds at both corners in every mode (+4.7 ps at
+FF, against -5.0 ps before the hold rounds). The worst func setup is the
+chain head ``scan_in[134]`` into ``u_regs/prdata[23]/SI``: the functional
+constraints keep the crossing bound on chains that end at an APB register,
+while ``scan_en`` at 0 puts SE low there, so no data moves on that path in
+this mode; that exception is the next change to weigh. Hold across the
+boundary at FF misses by 52 to 99 ps (``u_tile2/u_error/vote[6]`` into
+``u_dist23/vote_sum[8]``, ``scan_in[50]`` into a tile's chain), and the
+test modes keep the top tree's late APB branch (-685.5 ps in shift at SS,
+into ``u_regs/coef_t_value[19]/SI``). The top is not routed, so these are
+estimates.
+
 Findings of the reset simulation
 --------------------------------
 

@@ -257,3 +257,36 @@ first pass over the whole tile.
 
 Not run on this database: the scan shift simulation on the final netlist, flat
 timing and static IR outside sign-off.
+
+Sign-off
+--------
+
+``signoff run signoff/eec_tile.toml --record`` ran on the finished tile at
+commit f546111, in both power variants side by side (``-j 3`` and ``-j 2``),
+and its figures were written to ``runs/signoff.csv``::
+
+   SIGNOFF PASS eec_tile-func: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS eec_tile-shift: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (func variant)
+     - measured
+   * - setup, worst over modes and corners
+     - +9.5 ps at SS (``u_select/full_energy[10]`` into ``g_finish[3]``)
+   * - hold, worst over modes and corners
+     - +5.5 ps at FF
+   * - static IR, workload at 23.36 mW
+     - 0.199% VDD, 0.217% VSS (limit 0.32%)
+   * - clock slew, port skew
+     - 50.7 ps at TT (limit 60), 24.5 ps at SS (limit 44.4)
+   * - DRC, LVS, equivalence, gate-level simulation
+     - pass
+
+The shift variant gave 0.063% (VDD) and 0.049% (VSS) of static IR at
+4.66 mW. The func run took 56 minutes and the shift run 85, side by side. In
+the first sign-off of this tile, before the second hold round, the shift
+variant's power check read the tile's clock in the shift run at 0.888 ns
+against the mode's 7.1104 ns and failed, so that run had no shift IR; this
+run read 7.1032 ns and passed. The cause of the first reading was not found.
