@@ -193,10 +193,12 @@ Faults found in implementation
        no access point on ``blk_data[0]`` and ``blk_data[100]`` of every
        mirrored tile and stopped (DRT-0073).
      - serious
-     - A mirror offset on the M5 pitch (0.096 or 0.144 um). Until the floorplan
-       is redone, the top's detailed route adds a one-track pattern through
-       each of the 364 off-track pin positions, with which pin access passes.
-     - run ``top-route-2``, pin access; open for the floorplan
+     - Every tile origin on the 0.432 um grid in both orientations, which puts
+       all 182 M5 pins of each tile on the top's tracks. The top's detailed
+       route still adds a one-track pattern through any off-track tile pin,
+       and with the 364 positions of the old offset pin access passed.
+     - runs ``top-route-2`` (pin access with the added tracks) and
+       ``top-route-3`` (no pin off track at the floorplan)
    * - I3
      - The south-east pocket forms tile 2's blocks from the last lanes of
        tile 1 as context, and those lanes enter the south edge below tile 1's
