@@ -95,8 +95,8 @@ one-track pattern through each of the 364 off-track M5 pin positions, pin
 access passed, and the route started. Moving the mirrored tiles by 0.012 um in
 the floorplan is the lasting fix.
 
-The detailed route was stopped 30 minutes into its first pass, at 20% of the
-tile regions with 4,795 markers, since that pass alone was on course for over
+The detailed route was stopped 30 minutes into its first pass, at 20% of its
+regions with 4,795 markers, since that pass alone was on course for over
 an hour on a database whose repair had lost setup, and run ``top-route-3``
 took the floorplan fix and the ranked incremental route instead. The top has
 no detailed route, GDS or parasitics from this run.
