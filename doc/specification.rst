@@ -400,4 +400,12 @@ starts from. The test sequence is given in the interface description.
 
 Functional clock gates in the tiles and at the top follow the valid of each
 pipeline stage, and take ``scan_en`` qualified by ``test_mode`` as their test
-enable.
+enable. Two kinds of register in the pockets are the exceptions, because a
+gate's enable must settle before the gate's early clock, and ``eq_valid``
+arrives from the port too late for that in the pockets across the die: the
+pockets' input lane registers take a word at every edge, valid or not, and
+the tiles read them only with ``blk_valid``; the pockets' coefficient
+registers load at every edge while the adaptation waits for the first word
+of an epoch (``epoch_start`` high), so they hold the set offered at the edge
+that accepts that word, and keep it until the epoch's sixteenth word, after
+the tiles' last copy has taken it with ``coef_load``.

@@ -45,7 +45,7 @@ module eec_distribute #(
 
   logic         accept;
   logic         load_set;
-  logic         clk_lanes;
+  logic         coef_enable;
   logic         clk_coef;
   logic [55:0]  lane_context;
   logic [195:0] lane_samples;
@@ -87,14 +87,10 @@ module eec_distribute #(
     end
   end
 
-  eec_clock_gate u_lane_gate (
-    .clk         (clk_top),
-    .enable      (eq_valid),
-    .test_enable (scan_en_int),
-    .gated_clk   (clk_lanes)
-  );
-
-  always_ff @(posedge clk_lanes) begin
+  // The lane registers take every word, valid or not, and the tiles read them only with blk_valid.
+  // A clock gate on eq_valid would need the port's valid ahead of the gate's early clock in every pocket,
+  // and run top-route-3 missed that by 119.1 ps at SS.
+  always_ff @(posedge clk_top) begin
     lane_context <= eq_context;
     lane_samples <= eq_samples;
   end
@@ -135,9 +131,16 @@ module eec_distribute #(
     coef_load <= load_set;
   end
 
+  // The registers load while the epoch's first word is awaited, so the set that they hold after the accepting
+  // edge is the one offered at that edge, as with a load at that edge alone. The tiles take it only with
+  // coef_load, which still marks that word, and epoch_start stays low from then until the epoch's sixteenth
+  // word, after the tiles' last copy has loaded. The gate's enable thus comes from registers alone: with
+  // eq_valid in it, run top-route-3 missed setup at this gate by 113.8 ps at SS.
+  assign coef_enable = epoch_start & reset_second_n;
+
   eec_clock_gate u_coef_gate (
     .clk         (clk_top),
-    .enable      (load_set),
+    .enable      (coef_enable),
     .test_enable (scan_en_int),
     .gated_clk   (clk_coef)
   );

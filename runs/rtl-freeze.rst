@@ -73,3 +73,24 @@ on whole rows and sites. The south margin was 5 um in the plan. It carries the
 south tiles' input lanes and the coefficient broadcast between the west and
 east pockets, and at 5 um the top's global route overflowed there (see
 ``top-route-1``).
+
+Changes after the freeze
+------------------------
+
+``eec_distribute``, for run ``top-route-4``. Reason: the setup report of run
+``top-route-3`` after its repaired global route, whose twelve worst paths all
+start at the ``eq_valid`` port. Eight of them end at the pockets' lane and
+coefficient clock gates (-119.1 ps at ``u_dist67/u_lane_gate``, -113.8 ps at
+``u_dist67/u_coef_gate``), whose clocks arrive at 395.6 ps at SS, against the
+679.7 ps mean arrival from which the port budget counts. The change:
+
+* the lane registers take a word at every edge and have no clock gate; the
+  tiles read them only with ``blk_valid``, as before;
+* the coefficient gate's enable is ``epoch_start`` and the pocket's reset
+  register, without ``eq_valid``; the registers then load at every edge while
+  the first word of an epoch is awaited and hold the set offered at the edge
+  that accepts it, which ``coef_load`` still marks.
+
+The top's own logic went from 30 clock gates to 26, and from 13,490 to 13,327
+cells after synthesis (1,905.5 to 1,888.2 um2). The top's bench passed (15 of
+15) and its coverage check, on this RTL, before the run.

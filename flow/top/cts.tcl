@@ -91,6 +91,105 @@ puts "cts: $delay_buffers delay buffers before the top's gate"
 
 report_arrivals "balanced"
 
+# Tap the APB clock mux's test input where the APB registers meet the top's flops in the test modes
+# The tree builder takes the mux's clk input for a sink of the top's tree and balances it against the tiles, so
+# run top-route-3 had 40 delay buffers, about 630 ps, in front of it, and the APB registers missed hold by up to
+# 685.5 ps at FF in shift and capture (flat timing). The flow times the functional mode, where the mux holds
+# pclk, so the tap is chosen from the arrivals: the buffers in front of the input are removed, and the input is
+# moved up the top's tree to the net whose clk arrival, plus the APB tree's own delay behind the mux, comes
+# nearest the mean arrival at the top's flops at SS.
+proc pin_arrival {pin clock corner} {
+  worst_slack -max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner]} {
+    error "cts: no $clock arrival at [get_full_name $pin]"
+  }
+  return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
+}
+proc mean_arrival_of {pins clock corner} {
+  worst_slack -max
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {[dict exists $arrivals $clock $corner]} {
+      set total [expr {$total + [sta::time_sta_ui [dict get $arrivals $clock $corner]]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "cts: no $clock arrival at [llength $pins] pins"
+  }
+  return [list [expr {$total / $count}] $count]
+}
+set mux_inst [$block findInst u_apb_clock_mux/u_select_ao22]
+set mux_test [$mux_inst findITerm B1]
+set removed 0
+while {1} {
+  set net [$mux_test getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    break
+  }
+  set inst [$driver getInst]
+  if {![string match "*delaybuf_*" [$inst getName]] || [llength [$net getITerms]] != 2} {
+    break
+  }
+  set upstream [[$inst findITerm A] getNet]
+  $mux_test disconnect
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  $mux_test connect $upstream
+  incr removed
+}
+puts "cts: $removed delay buffers removed in front of the APB clock mux's test input"
+estimate_parasitics -placement
+lassign [mean_arrival_of [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"] \
+  pclk slow] apb_mean apb_count
+set apb_tree [expr {$apb_mean - [pin_arrival [get_pins u_apb_clock_mux/u_select_ao22/A1] pclk slow]}]
+set tap_target [mean_arrival $top_flops slow]
+puts [format "cts: APB tree %.1f ps behind the mux at SS over %d registers, target %.1f ps" $apb_tree $apb_count $tap_target]
+set candidates {}
+set net [$mux_test getNet]
+while {$net ne "NULL" && $net ne "" && [llength $candidates] < 24} {
+  lappend candidates $net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    break
+  }
+  # The tap stays behind the top's gate, which gives the phase 0 pulses in shift
+  set inst [$driver getInst]
+  set input [$inst findITerm A]
+  if {[$inst getName] eq "u_top_clock_gate/u_icg" || $input eq "NULL" || $input eq ""} {
+    break
+  }
+  set net [$input getNet]
+}
+if {[llength $candidates] < 2} {
+  error "cts: only [llength $candidates] nets to tap the APB clock mux from"
+}
+set best ""
+set best_error 1e9
+foreach net $candidates {
+  $mux_test disconnect
+  $mux_test connect $net
+  estimate_parasitics -placement
+  set predicted [expr {[pin_arrival [get_pins u_apb_clock_mux/u_select_ao22/B1] clk slow] + $apb_tree}]
+  set error [expr {abs($predicted - $tap_target)}]
+  puts [format "cts: tap on %s gives the APB registers %.1f ps" [$net getName] $predicted]
+  if {$error < $best_error} {
+    set best $net
+    set best_error $error
+  }
+}
+$mux_test disconnect
+$mux_test connect $best
+estimate_parasitics -placement
+puts [format "cts: APB clock mux's test input on %s, %.1f ps from the target" [$best getName] $best_error]
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement

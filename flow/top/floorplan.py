@@ -370,7 +370,14 @@ put(terms["clk"][0], "south", middle)
 central_low = column_x[1] + tile_width
 central_high = column_x[2]
 top_chains = terms["scan_in"][128:]
-spread(terms["eq_valid"] + top_chains, "south", central_low, central_high)
+spread(top_chains, "south", central_low, central_high)
+
+# Put eq_valid in the channel between the first two columns, under the west pocket
+# The valid reaches the epoch counter of eec_adapt in that pocket and the input registers of all four pockets
+# in the cycle it arrives. The counter's registers are clocked about 155 ps before the mean arrival that the
+# port budget counts from, and from the central channel run top-route-3 missed them by up to 53.4 ps at SS,
+# while the pockets' registers take the valid at the leaves and have room for the longer wire.
+put(terms["eq_valid"][0], "south", (column_x[0] + tile_width + column_x[1]) / 2)
 spread(terms["fec_valid"] + terms["scan_out"][128:], "north", central_low, central_high)
 
 # Put control, test and APB pins on the west edge at the channel between the rows

@@ -85,7 +85,7 @@ report_slack "routed"
 # The changed nets are routed again with the same ranking, which the first repair's route went without: its
 # context lanes then crossed the south margin over the tiles, on 400 um of wire for 60 um.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 40
 detailed_placement
@@ -99,6 +99,28 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 set overflow [count_overflow $congestion]
 if {$overflow > 0} {
   error "global_route: $overflow overflowed regions after repair in $congestion"
+}
+
+# Repair slew and capacitance once more on the new routes
+# The incremental route can take a repaired net another way than its estimate: in run top-route-3, 67 slew
+# and capacitance misses were left after it, the worst 5.1 ns on the coefficient broadcast.
+estimate_parasitics -global_routing
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "global_route: $electrical slew and capacitance misses after the repaired route"
+if {$electrical > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
+  detailed_placement
+  if {[catch {check_placement -verbose -report_file $reports/grt_place_check.json}]} {
+    exec python3 [file dirname [info script]]/placement_findings.py $reports/grt_place_check.json {*}$tiles >@ stdout
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 10 \
+    -resistance_aware
+  set overflow [count_overflow $congestion]
+  if {$overflow > 0} {
+    error "global_route: $overflow overflowed regions after the second repair in $congestion"
+  }
 }
 
 # Report timing and wires

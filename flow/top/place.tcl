@@ -37,7 +37,9 @@ foreach region [$block getRegions] {
 # Buffer the ports and repair slew, capacitance and fanout
 estimate_parasitics -placement
 buffer_ports -buffer_cell $buffer_cell
-repair_design
+# Long nets get repeaters at 200 um whatever their estimate: the coefficient broadcast from eec_adapt to the four
+# pockets was left on one BUFx2 here, and its routed wires then gave up to 5.1 ns of slew in run top-route-3.
+repair_design -max_wire_length 200
 puts "place: design repaired"
 
 # Legalize, repair setup at SS on legal positions, and legalize again
