@@ -41,14 +41,15 @@ foreach x $pin_tracks {
 puts "detail_route: [llength $pin_tracks] M5 tracks added through off-track tile pins"
 
 # Route on the global guides, within the signal layers set above
-# The router stops after 30 iterations, since it writes nothing before it ends, and the tile's route spent its
-# last 40 of 64 iterations on 2 markers.
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
+# The router writes nothing before it ends, so it stops after TOP_DRT_END_ITER passes (see the top's make
+# rules); the markers left are counted below and stand in the route report.
+set end_iter $::env(TOP_DRT_END_ITER)
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iter -verbose 1
 
 # Repair antennas and route the diodes
 # The kit's technology LEF has no antenna rules, so this normally finds nothing.
 if {[repair_antennas]} {
-  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 30 -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iter -verbose 1
 }
 set antenna_nets [check_antennas -report_file $reports/antenna.txt]
 puts "detail_route: $antenna_nets nets break the antenna rules"

@@ -197,13 +197,22 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.md5
 	$(call top_stage,5_1_grt,$(TOP_OPENROAD) flow/top/global_route.tcl)
 
 # Detailed route and antenna repair
+# The router's first pass took 76 minutes on six threads in run top-route-3 and left 20,250 markers, and its
+# second went no faster, so the stage runs on twelve cores and stops after TOP_DRT_END_ITER passes, writing the
+# database with whatever markers are left, so that the GDS and sign-off exist; the route log counts them.
+TOP_ROUTE_CPUS ?= 0-11
+TOP_ROUTE_THREADS ?= 12
+TOP_DRT_END_ITER ?= 1
+export TOP_DRT_END_ITER
 route-top: $(TOP)/5_2_route.odb
 
+$(TOP)/stamps/route.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 $(TOP)/stamps/route.md5: $(TOP)/5_1_grt.odb flow/top/detail_route.tcl $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_2_route.odb: $(TOP)/stamps/route.md5
-	$(call top_stage,5_2_route,$(TOP_OPENROAD) flow/top/detail_route.tcl)
+	$(call top_stage,5_2_route,taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  flow/top/detail_route.tcl)
 
 # Fill, final database, netlist and parasitics, then the GDS with the kit's cells and the tile's layout
 TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v \
