@@ -101,27 +101,14 @@ if {$overflow > 0} {
   error "global_route: $overflow overflowed regions after repair in $congestion"
 }
 
-# Repair slew and capacitance once more on the new routes
-# The incremental route can take a repaired net another way than its estimate: in run top-route-3, 67 slew
-# and capacitance misses were left after it, the worst 5.1 ns on the coefficient broadcast.
+# Count the slew and capacitance misses on the new routes
+# The incremental route can take a repaired net another way than its estimate: in run top-route-3, 67 misses
+# were left after it, the worst 5.1 ns on the coefficient broadcast. A second round of repair_design in
+# incremental mode stopped the global router with GRT-0183 (heap underflow) in run top-route-4, so the misses
+# are counted here and left to the report.
 estimate_parasitics -global_routing
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "global_route: $electrical slew and capacitance misses after the repaired route"
-if {$electrical > 0} {
-  global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
-  detailed_placement
-  if {[catch {check_placement -verbose -report_file $reports/grt_place_check.json}]} {
-    exec python3 [file dirname [info script]]/placement_findings.py $reports/grt_place_check.json {*}$tiles >@ stdout
-  }
-  global_connect
-  global_route -end_incremental -congestion_report_file $congestion -allow_congestion -critical_nets_percentage 10 \
-    -resistance_aware
-  set overflow [count_overflow $congestion]
-  if {$overflow > 0} {
-    error "global_route: $overflow overflowed regions after the second repair in $congestion"
-  }
-}
 
 # Report timing and wires
 estimate_parasitics -global_routing
