@@ -52,7 +52,7 @@ signoff:
 
 # Draw the layout pictures of runs/ from the databases that exist
 PICTURES := tile_place:$(TILE)/4_place.odb tile_grt:$(TILE)/5_1_grt.odb tile_route:$(TILE)/6_final.odb \
-  top_place:build/eec_top/4_place.odb top_cts:build/eec_top/5_cts.odb
+  top_place:build/eec_top/4_place.odb top_cts:build/eec_top/5_cts.odb top_route:build/eec_top/6_final.odb
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: images

@@ -90,5 +90,31 @@ pocket, which is an RTL change after the freeze and needs this report as its
 reason. Both are left for the next run. The detailed route, GDS and sign-off
 of the top have not run.
 
+Detailed route, stopped
+-----------------------
+
+The next session ran this run's global-route database on into the detailed
+router (``flow/top/detail_route.tcl`` of commit 25edd6a, six threads, at most
+30 passes), on the database as written, whose tiles were timed by the tile's
+views from before its last hold round. After about 3 minutes of pin access, the
+first pass took 76 minutes and left 20,250 markers::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    288      0    326      0    515      0    592      0
+   EOL                  0    143      0     37      0    158      0    316      0    129      0     75
+   Metal Spacing       14     68      0    562      0    231      0   1346      0   3391      0    237
+   Recheck              4   1102      0    925      0    620      0    461      0    255      0     46
+   Short                0    224     27    265     65    442    195    848    191   1447     90    427
+   eolKeepOut           0    885      0    112      0   1040      0    923      0    904      0    324
+
+Its second pass had reached half of the die after 43 minutes, at the same
+rate, when the run was stopped to give its cores to run ``top-route-4``. A
+route of 30 passes at that rate would not have ended in the session, and the
+router writes nothing before it ends. The markers lie mostly on M5 and M6 and
+on the cuts from V3 up, which the top's only horizontal room (the 10 um
+channels, the south margin and the north strip, with M6 blocked over the
+tiles) and the grid's via stacks from the M2 rails to the M7 straps share.
+That reading is from the table alone; no marker map was drawn.
+
 .. image:: img/top_route3_cts.png
    :width: 600
