@@ -211,3 +211,31 @@ Faults found in implementation
        ports moved to the pocket that uses them, and the repair's incremental
        route run with the critical-net ranking.
      - run ``top-route-2``, global route
+   * - I4
+     - The tree builder takes the APB clock mux's ``clk`` input for a sink of
+       the top's tree and balances it against the tiles' insertion, so run
+       ``top-route-3`` had about 40 delay buffers in front of it. In the test
+       modes, where the mux passes the top's gated ``clk``, the APB registers
+       were then clocked about 630 ps late, and flat timing missed hold by up
+       to 685.5 ps in shift at SS.
+     - serious
+     - The tree stage removes the delay buffers in front of the mux's test
+       input and moves the input up the top's tree to the net whose arrival,
+       plus the APB tree's own 102 ps, comes nearest the top's mean arrival
+       (9.2 ps off in run ``top-route-4``).
+     - run ``top-route-4``, tree stage; flat timing in shift and capture on
+       its routed netlist
+   * - I5
+     - One ``eq_valid`` port enabled the lane and coefficient clock gates of
+       all four pockets in the cycle it arrives. A gate's clock arrives about
+       280 ps before the mean arrival from which the port budget counts, so
+       every pocket's gates missed setup, by up to 119.1 ps at SS after global
+       route in run ``top-route-3``.
+     - serious
+     - The lane registers take every word without a gate and the tiles read
+       them with ``blk_valid``; the coefficient gate's enable comes from
+       registers only (``epoch_start``); the port sits under the west pocket,
+       beside the epoch counter. The valid still reaches the far pockets'
+       ``blk_valid`` registers late (-40.6 ps into ``u_dist45`` after global
+       route in run ``top-route-4``): open.
+     - run ``top-route-4``, global route

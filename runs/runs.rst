@@ -157,7 +157,8 @@ clocks.
    * - top-route-3
      - top
      - 11d017b
-     - global route and repair, on the routed tile's views
+     - global route and repair, on the routed tile's views; detailed route
+       stopped in its second pass, 20,250 markers after the first
      - -119.1
      - -1,020.8
      - -6.3
@@ -168,6 +169,28 @@ clocks.
    * - make ci
      - both
      - 11d017b
+     - bench, coverage and mutants at both levels; both flows through placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
+   * - top-route-4
+     - top
+     - cbb6efb to 55801e0
+     - detailed route of two passes, finished and streamed; not signed off
+     - -53.4 (after global route)
+     - -231.6
+     - -36.3
+     - 0
+     - 2,166
+     - 3,276.5 (top's own cells)
+     - top-route-4.rst
+   * - make ci
+     - both
+     - 55801e0
      - bench, coverage and mutants at both levels; both flows through placement
      -
      -

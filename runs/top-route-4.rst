@@ -63,3 +63,93 @@ changes, counted 66 slew and capacitance misses on the new routes, and
 stopped in a second repair round with ``GRT-0183`` (heap underflow in the 3D
 maze route of net ``net8503``). That round was dropped (commit c7dc32b) and
 the stage run again from the tree's database.
+
+After the repair and the ranked incremental route::
+
+   global_route: 66 slew and capacitance misses after the repaired route
+   global_route: repaired slow setup WNS -53.4 ps, TNS -231.6 ps, hold WNS -1.6 ps, TNS -1.6 ps
+   global_route: repaired fast setup WNS 72.6 ps, TNS 0.0 ps, hold WNS -36.3 ps, TNS -352.7 ps
+
+against -119.1 ps, -1,020.8 ps and -6.3 ps in run ``top-route-3``. No path
+ends at a pocket's clock gate any more. The worst setup paths are the
+coefficient broadcast from ``u_adapt/next_epoch[1]`` into the far north-east
+pocket (-53.4 ps into ``u_dist45/coef_thresh[87]``), ``eq_valid`` into that
+pocket's ``blk_valid`` and ``coef_load`` registers (-40.6 and -39.8 ps), now
+that the port sits under the west pocket, and the phase counter into that
+pocket's stagger gate (-26.0 ps). The worst hold at FF is on scan hops
+between lane registers in ``u_dist01`` (-36.3 ps, ``blk_data[57]`` to
+``blk_data[58]``). The broadcast and the valid need a register stage on the
+way east, or their sources nearer the die's middle; neither is in this run.
+
+Detailed route
+--------------
+
+The route stage ran at commit 55801e0 on twelve threads, with the router
+stopped after its pass 1 (two passes; the router counts from 0), called
+directly with the make rules' settings, because the functional SDC had
+changed after the placement (the bound on the scan inputs' crossing to
+``pclk``, commit 55801e0) and make would have rebuilt the top from its
+placement. The flow's own timing is not changed by that edit: its mode file
+sets setup false into every SI pin, which the new bound only ends at. The
+first pass took 39.5 minutes and left 19,522 markers; the second left 2,166:
+
+::
+
+   pass 0 (39.5 minutes)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    260      0    411      0    524      0    434      0
+   EOL                  0    141      0     53      0    187      0    316      0    112      0     60
+   Metal Spacing       18     89      0    497      0    262      0   1284      0   3386      0    243
+   Recheck              5   1112      0    842      0    551      0    391      0    216      0     40
+   Short                0    214      7    226     43    497    227    901    179   1315     60    304
+   eolKeepOut           0    807      0    115      0   1230      0    988      0    776      0    199
+
+   pass 1 (38.2 minutes)
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0     75      0     98      0     20      0      6      0
+   EOL                  0     29      0     14      0     35      0     27      0     11      0      1
+   Metal Spacing        2     10      0    218      0     32      0     89      0     52      0     14
+   Recheck              5    160      0     98      0     10      0      0      0      0      0      0
+   Short                0     14      1     80      1    104     42     76     41    196      0      3
+   eolKeepOut           0    150      0     31      0    299      0     80      0     39      0      3
+
+The second pass took the markers from 19,522 to 2,166, so the route was
+converging when it was stopped; the next passes are left to the next run. A
+first start of this stage was stopped after a minute by this session's own
+clean-up of run ``top-route-3`` and started again.
+
+Finish
+------
+
+Fill, extraction and the flow's own functional timing on the extracted top
+(``flow/top/finish.tcl``, run directly like the route stage, on twelve
+threads)::
+
+   finish: 22253 cells, 3276.5 um2, LVT 21980, RVT 0, SLVT 273 (1.2%)
+   finish: slow setup WNS -196.9 ps, TNS -5475.8 ps, hold WNS -20.7 ps, TNS -103.0 ps
+   finish: fast setup WNS 48.4 ps, TNS 0.0 ps, hold WNS -74.1 ps, TNS -1740.5 ps
+
+Setup lost 143.5 ps from global route to extraction, all on the coefficient
+broadcast from ``u_adapt`` to the east pockets (-196.9 ps into
+``u_dist45/coef_thresh[87]``, -124.6 ps into ``u_dist23``), whose routed
+wires run through the crowded channels. The worst hold at FF is on the scan
+hops between lane registers in ``u_dist01`` (-74.1 ps), which the flow's
+repair had brought to -36.3 ps on the global route's estimate. The stream
+stage wrote the GDS with the tile's layout merged (170 cells).
+
+``signoff`` has not run on this database: the route ended 40 minutes before
+the session's end, and the sign-off of a top takes longer than that. The
+targets check passed on it (``runs/own-checks.rst``).
+
+What the next run needs, from these reports:
+
+* the coefficient broadcast to the east pockets: a register stage on the
+  way, or its source in the middle of the die;
+* ``eq_valid`` into the far pockets: the same;
+* the scan hops in ``u_dist01``: hold repair with the routed wires (an ECO
+  round on the routed database, as the tile has);
+* more detailed-route passes: the markers fell from 19,522 to 2,166 in the
+  second.
+
+.. image:: img/top_route4_final.png
+   :width: 600

@@ -41,8 +41,8 @@ foreach x $pin_tracks {
 puts "detail_route: [llength $pin_tracks] M5 tracks added through off-track tile pins"
 
 # Route on the global guides, within the signal layers set above
-# The router writes nothing before it ends, so it stops after TOP_DRT_END_ITER passes (see the top's make
-# rules); the markers left are counted below and stand in the route report.
+# The router writes nothing before it ends, so it stops after its pass TOP_DRT_END_ITER, counted from 0 (see
+# the top's make rules); the markers left are counted below and stand in the route report.
 set end_iter $::env(TOP_DRT_END_ITER)
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $end_iter -verbose 1
 

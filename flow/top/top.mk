@@ -198,8 +198,9 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.md5
 
 # Detailed route and antenna repair
 # The router's first pass took 76 minutes on six threads in run top-route-3 and left 20,250 markers, and its
-# second went no faster, so the stage runs on twelve cores and stops after TOP_DRT_END_ITER passes, writing the
-# database with whatever markers are left, so that the GDS and sign-off exist; the route log counts them.
+# second went no faster, so the stage runs on twelve cores and stops after pass TOP_DRT_END_ITER, counted from
+# 0 as the router counts (1 gives two passes), writing the database with whatever markers are left, so that the
+# GDS and sign-off exist; the route log counts them.
 TOP_ROUTE_CPUS ?= 0-11
 TOP_ROUTE_THREADS ?= 12
 TOP_DRT_END_ITER ?= 1
