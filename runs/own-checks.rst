@@ -44,7 +44,9 @@ Each check that the project writes was run once on a bad input and failed.
        8i+k+1 and the top on phase 0, ``scan_phase`` at phase 0 before and
        after each load, every stagger gate pulsed in capture, the same
        captured data from zero, one and random starts (Verilator)
-     - not run on the top's final netlist, which does not exist yet. PASS
+     - PASS from all three starts on the final tile and the routed top of
+       run ``top-route-4`` (commit 55801e0): 140 chains, tile chains 259 to
+       260 flops, the top's 302 to 303; 484 s. Earlier PASS
        from all three starts on the routed tile after its first hold round
        and the top after its tree (run ``top-route-3``, with the mirrored
        tiles moved): 140 chains, tile chains 259 to 260 flops, the top's 302
@@ -70,9 +72,9 @@ Each check that the project writes was run once on a bad input and failed.
    * - ``flat_sta.tcl`` (``make flat-sta``)
      - setup and hold of the whole hierarchy, func, shift and capture at SS
        and FF, no unconstrained endpoint
-     - not run on routed netlists, which do not exist yet. On the tree-stage
-       databases of runs ``tile-route-2`` and ``top-route-1`` with estimated
-       parasitics, every session failed (table below)
+     - on the routed netlists and SPEF of the final tile and the top of run
+       ``top-route-4`` (commit 55801e0), every session failed (table at the
+       end); earlier, on tree-stage databases with estimated parasitics, too
      - a tile SPEF cut off at 15 MB: the parasitics join and ``read_spef``
        failed, and the session and the summary failed
    * - ``check_targets.py`` (``make check-targets``)
@@ -82,8 +84,10 @@ Each check that the project writes was run once on a bad input and failed.
        round) and the top after its tree (run ``top-route-3``): utilization
        57.7% of the L (6,021.4 of 10,432.0 um2), SLVT 0.2% of the tile's
        cells and 0.7% of the top's, channels 9.72 to 10.00 um, chains of 260
-       and 303 flops at most, latency 14 cycles, window 881 bits. Not run on
-       a routed top, which does not exist yet
+       and 303 flops at most, latency 14 cycles, window 881 bits. PASS again
+       on the final tile and the routed top of run ``top-route-4`` (commit
+       55801e0): SLVT 1.2% of the top's 22,253 cells, channels 9.72 to 10.00
+       um, 12 top chains of 302 to 303 flops with none broken
      - a missing depth netlist, a tile copy with 19,605 cells swapped to SLVT
        and one SI pin cut, and a top copy with ``u_tile1`` moved 5 um: 7
        misses, each under its key, then FAIL
@@ -456,3 +460,27 @@ and a toggling flop before it fed a scan flop directly). The captured data is
 not compared with expected values, since no pattern model exists. Icarus took
 about 17 minutes a run at full size, and Verilator compiles in 10 to 13
 minutes and then runs in about 10 s a start.
+
+Flat timing on the routed top
+-----------------------------
+
+``make flat-sta`` on the routed netlists and extracted parasitics of the
+final tile (run ``tile-route-2``) and the top of run ``top-route-4``, at
+commit 55801e0, six sessions side by side, each about 7 minutes. Every
+session failed, with no unconstrained endpoint (ps)::
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS  hold top>tile  tile>top  tile>tile  in tile  in top
+   func     SS         -196.9    -4708.9     -69.0   -4528.0          -40.4      47.1       none     20.6   -69.0
+   func     FF          106.3        0.0    -120.0  -12497.1          -24.0     -10.5       none      4.8  -120.0
+   shift    SS          -55.2     -103.9     -45.1    -432.7           13.5      65.4       none     20.6   -45.1
+   shift    FF          208.8        0.0    -104.6   -5467.7           -8.2      10.6       none      4.8  -104.6
+   capture  SS         -196.9    -4708.9     -69.0   -4425.0          -40.4      47.1       none     20.6   -69.0
+   capture  FF          107.3        0.0    -119.1  -11146.5          -23.1     -10.5       none      4.8  -119.1
+
+Hold inside the tiles is met in every mode (+4.8 ps at FF). The test modes
+no longer show the late APB branch of run ``top-route-3`` (-685.5 ps): the
+worst hold in shift at FF is now on an equalizer lane into ``u_dist01``
+(``eq_data[8]`` to ``blk_data[64]``, -104.6 ps). The functional setup miss is
+the coefficient broadcast into ``u_dist45`` that the flow's own extracted
+timing shows too (-196.9 ps). The top has had no hold round on its routed
+wires, which the tile needed as well.
