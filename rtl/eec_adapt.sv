@@ -111,6 +111,12 @@ module eec_adapt #(
   logic                    next_epoch_odd;
   logic                    apply_set;
   logic [SET_BITS-1:0]     broadcast;
+  logic                    epoch_advance;
+  logic [SET_BITS-1:0]     broadcast_stay;
+  logic [SET_BITS-1:0]     broadcast_move;
+  logic [SET_BITS-1:0]     broadcast_d;
+  logic                    broadcast_change;
+  logic                    clk_broadcast;
 
   logic                    votes_captured_valid;
   logic [3:0][3:0][5:0]    votes_captured;
@@ -138,6 +144,7 @@ module eec_adapt #(
   logic                    write_slot;
   logic [1:0]              clk_slot;
   logic [1:0][SET_BITS-1:0] slot;
+  logic [1:0][SET_BITS-1:0] slot_d;
 
   // Count accepted words at the pocket input stage
   assign accept = eq_valid & reset_second_n;
@@ -162,8 +169,32 @@ module eec_adapt #(
   end
 
   // Offer the set of the next word's epoch
-  // Epochs 0 and 1 get the reset set, and a later epoch m gets slot m mod 2.
-  assign broadcast = next_epoch != 2'd2 ? RESET_SET : slot[next_epoch_odd];
+  // Epochs 0 and 1 get the reset set, and a later epoch m gets slot m mod 2. The offer is registered from the
+  // next state of the epoch count and the slots, so that it changes at the same edges as they do and the
+  // pockets' coefficient registers see it straight from a register: decoded from the epoch count, with its
+  // fanout of 252 multiplexers, it missed setup into the far pocket by 196.9 ps at SS in run top-route-4.
+  // Both candidates come from registers, so that eq_valid, which decides the advance, only selects between them.
+  assign epoch_advance = accept && word_index == 4'd15;
+  assign broadcast_stay = next_epoch != 2'd2 ? RESET_SET : slot_d[next_epoch_odd];
+  assign broadcast_move = next_epoch == 2'd0 ? RESET_SET : slot_d[!next_epoch_odd];
+  assign broadcast_d = !reset_first_n ? RESET_SET : epoch_advance ? broadcast_move : broadcast_stay;
+
+  // Clock the offer only while the epoch count or a slot can change
+  // The gate's enable comes from registers alone: the advance waits on the epoch's last word, so the offer is
+  // clocked while that word is awaited. An enable with eq_valid in it missed setup at a pocket's gate by
+  // 113.8 ps at SS in run top-route-3.
+  assign broadcast_change = !reset_first_n || word_index == 4'd15 || derive_stage[1];
+
+  eec_clock_gate u_broadcast_gate (
+    .clk         (clk_top),
+    .enable      (broadcast_change),
+    .test_enable (scan_en_int),
+    .gated_clk   (clk_broadcast)
+  );
+
+  always_ff @(posedge clk_broadcast) begin
+    broadcast <= broadcast_d;
+  end
 
   assign set_c = broadcast[7:0];
   assign set_slice = broadcast[31:8];
@@ -321,6 +352,7 @@ module eec_adapt #(
     end
 
     assign slot[index] = held_set;
+    assign slot_d[index] = derive_stage[1] && write_slot == 1'(index) ? derived_set : held_set;
   end
 
   // Check that each set is derived before its epoch starts and is not overwritten unused

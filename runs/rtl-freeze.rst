@@ -94,3 +94,22 @@ coefficient clock gates (-119.1 ps at ``u_dist67/u_lane_gate``, -113.8 ps at
 The top's own logic went from 30 clock gates to 26, and from 13,490 to 13,327
 cells after synthesis (1,905.5 to 1,888.2 um2). The top's bench passed (15 of
 15) and its coverage check, on this RTL, before the run.
+
+``eec_adapt``, for run ``top-route-5``. Reason: the extracted setup report of
+run ``top-route-4`` (``flow/top/finish.tcl``), whose twenty worst paths, from
+-196.9 ps at SS into ``u_dist45/coef_thresh[87]`` to -77.6 ps, all start at
+``u_adapt/next_epoch[1]`` or ``u_adapt/next_epoch_odd``. The offered set was
+decoded from those two registers by 252 multiplexers, whose select net alone
+took 381 ps (an ``AND2`` into three buffers and a ``NAND2x1`` at a 388.6 ps
+slew) before the 450 ps of wire to the east pockets. The change:
+
+* the offered set is a register, loaded from the next state of the epoch
+  count and of the two slots, so it changes at the same edges as the decoded
+  set did and the pockets' coefficient registers load the same values;
+* ``eq_valid``, which decides the advance of the epoch count, only selects
+  between two candidates decoded from registers;
+* the register has a clock gate of its own, whose enable comes from registers
+  alone (the first reset register, the word count at the epoch's last word,
+  and the derivation stage that writes a slot).
+
+The top's bench passed (15 of 15) on this RTL before the run.

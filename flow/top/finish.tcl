@@ -4,9 +4,11 @@ set ::env(CORNERS) "slow fast"
 source [file dirname [info script]]/../common/read_liberty.tcl
 read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
 read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
-read_db $::env(TOP_BUILD)/5_2_route.odb
+read_db $::env(FINISH_INPUT)
 set build $::env(TOP_BUILD)
 set reports $::env(TOP_REPORTS)
+# The stem names the outputs: 5_3_extract for the hold round's input, 6_final for the final database
+set stem $::env(FINISH_STEM)
 
 # Fill every free site and connect it
 # Each Vt flavour needs fill of its own implant beside it, so the fillers of every flavour in use are offered.
@@ -19,17 +21,17 @@ foreach vt $vt_list {
 filler_placement $fillers
 global_connect
 set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
-if {[catch {check_placement -verbose -report_file $reports/final_place_check.json}]} {
-  exec python3 [file dirname [info script]]/placement_findings.py $reports/final_place_check.json {*}$tiles >@ stdout
+if {[catch {check_placement -verbose -report_file $reports/${stem}_place_check.json}]} {
+  exec python3 [file dirname [info script]]/placement_findings.py $reports/${stem}_place_check.json {*}$tiles >@ stdout
 }
 
 # Write the database, DEF and netlist before extraction
 # extract_parasitics drops the router's patches from the block, so nothing is written after it.
-write_db $build/6_final.odb
-write_def $build/6_final.def
+write_db $build/$stem.odb
+write_def $build/$stem.def
 set physical_masters [concat $fillers $tap_cell]
-write_verilog -remove_cells $physical_masters $build/6_final.v
-puts "finish: wrote 6_final.odb, 6_final.def and 6_final.v"
+write_verilog -remove_cells $physical_masters $build/$stem.v
+puts "finish: wrote $stem.odb, $stem.def and $stem.v"
 
 # Count the top's own logic cells by Vt flavour
 set counts [dict create L 0 R 0 SL 0]
@@ -54,28 +56,29 @@ puts [format "finish: %d cells, %.1f um2, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cel
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach tag {SS TT FF} {
-  write_spef $build/6_final_$tag.spef
+  write_spef $build/${stem}_$tag.spef
 }
-puts "finish: wrote 6_final_SS.spef, 6_final_TT.spef and 6_final_FF.spef"
+puts "finish: wrote ${stem}_SS.spef, ${stem}_TT.spef and ${stem}_FF.spef"
 
 # Time the extracted top at SS and FF in the flow's functional view
 # The SPEF is read again after the SDC, since a load set after it is timed wrongly until then.
-read_spef -corner slow $build/6_final_SS.spef
-read_spef -corner fast $build/6_final_FF.spef
+read_spef -corner slow $build/${stem}_SS.spef
+read_spef -corner fast $build/${stem}_FF.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 source [file dirname [info script]]/flow_modes.tcl
-read_spef -corner slow $build/6_final_SS.spef
-read_spef -corner fast $build/6_final_FF.spef
+read_spef -corner slow $build/${stem}_SS.spef
+read_spef -corner fast $build/${stem}_FF.spef
 foreach corner {slow fast} {
   puts [format "finish: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
     [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
     [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
 }
-report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_setup.txt
-report_checks -corner fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-report_clock_skew -setup -digits 1 > $reports/final_skew.txt
-report_clock_skew -hold -digits 1 >> $reports/final_skew.txt
+set tag [expr {$stem eq "6_final" ? "final" : "extract"}]
+report_checks -corner slow -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/${tag}_setup.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/${tag}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${tag}_electrical.txt
+report_clock_skew -setup -digits 1 > $reports/${tag}_skew.txt
+report_clock_skew -hold -digits 1 >> $reports/${tag}_skew.txt
 report_design_area
 puts "finish: done"

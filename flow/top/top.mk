@@ -72,7 +72,7 @@ define need_tile
 	@for view in $(1); do test -f $$view || { echo "top: tile view $$view missing"; exit 1; }; done
 endef
 
-.PHONY: synth-top floorplan-top pdn-top ir-top-early place-top check-top ci-top cts-top route-top finish-top \
+.PHONY: synth-top floorplan-top pdn-top ir-top-early place-top check-top ci-top cts-top route-top hold-top finish-top \
   signoff-top clean-top
 
 synth-top: $(TOP)/1_synth.v
@@ -199,11 +199,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.md5
 # Detailed route and antenna repair
 # The router's first pass took 76 minutes on six threads in run top-route-3 and left 20,250 markers, and its
 # second went no faster, so the stage runs on twelve cores and stops after pass TOP_DRT_END_ITER, counted from
-# 0 as the router counts (1 gives two passes), writing the database with whatever markers are left, so that the
-# GDS and sign-off exist; the route log counts them.
+# 0 as the router counts, writing the database with whatever markers are left, so that the GDS and sign-off
+# exist; the route log counts them. In run top-route-4 two passes took the markers from 19,522 to 2,166 in
+# 39.5 and 38.2 minutes; the later passes rework only the regions with markers, so six are given.
 TOP_ROUTE_CPUS ?= 0-11
 TOP_ROUTE_THREADS ?= 12
-TOP_DRT_END_ITER ?= 1
+TOP_DRT_END_ITER ?= 5
 export TOP_DRT_END_ITER
 route-top: $(TOP)/5_2_route.odb
 
@@ -215,6 +216,30 @@ $(TOP)/5_2_route.odb: $(TOP)/stamps/route.md5
 	$(call top_stage,5_2_route,taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
 	  flow/top/detail_route.tcl)
 
+# Fill and extract the routed top, for the repair on its extracted wires
+TOP_EXTRACT := $(TOP)/5_3_extract.odb $(TOP)/5_3_extract.def $(TOP)/5_3_extract.v \
+  $(foreach corner,SS TT FF,$(TOP)/5_3_extract_$(corner).spef)
+
+$(TOP)/stamps/extract.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/extract.md5: $(TOP)/5_2_route.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP_EXTRACT) &: $(TOP)/stamps/extract.md5
+	$(call top_stage,5_3_extract,FINISH_INPUT=$(TOP)/5_2_route.odb FINISH_STEM=5_3_extract \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/finish.tcl)
+
+# Setup and hold repair on the extracted wires, and the route of the changes
+hold-top: $(TOP)/5_4_hold.odb
+
+$(TOP)/stamps/hold.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
+  $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/hold.md5: $(TOP_EXTRACT) flow/top/hold.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP)/5_4_hold.odb: $(TOP)/stamps/hold.md5
+	$(call top_stage,5_4_hold,taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) \
+	  flow/top/hold.tcl)
+
 # Fill, final database, netlist and parasitics, then the GDS with the kit's cells and the tile's layout
 TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v \
   $(foreach corner,SS TT FF,$(TOP)/6_final_$(corner).spef)
@@ -222,11 +247,12 @@ TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v \
 finish-top: $(TOP)/6_final.gds
 
 $(TOP)/stamps/finish.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/finish.md5: $(TOP)/5_2_route.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/finish.md5: $(TOP)/5_4_hold.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP_FINAL) &: $(TOP)/stamps/finish.md5
-	$(call top_stage,6_finish,$(TOP_OPENROAD) flow/top/finish.tcl)
+	$(call top_stage,6_finish,FINISH_INPUT=$(TOP)/5_4_hold.odb FINISH_STEM=6_final \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/finish.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/stream.py $(wildcard $(TILE_GDS))
 	$(call need_tile,$(TILE_GDS))

@@ -1,0 +1,115 @@
+# Top setup and hold repair on the extracted wires of the routed top
+
+set ::env(CORNERS) "slow fast"
+source [file dirname [info script]]/../common/read_liberty.tcl
+read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
+read_db $::env(TOP_BUILD)/5_3_extract.odb
+set build $::env(TOP_BUILD)
+set reports $::env(TOP_REPORTS)
+set block [ord::get_db_block]
+
+# Time the filled top on its own extracted parasitics
+# The SPEF is read again after the SDC, since a load set after it is timed wrongly until then.
+read_spef -corner slow $build/5_3_extract_SS.spef
+read_spef -corner fast $build/5_3_extract_FF.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source [file dirname [info script]]/flow_modes.tcl
+read_spef -corner slow $build/5_3_extract_SS.spef
+read_spef -corner fast $build/5_3_extract_FF.spef
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+set_dont_use $layout_dont_use
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "hold: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
+report_slack "extracted"
+
+# Repair on the extracted wires
+# In run top-route-4 the global route's estimate read hold at FF 37.8 ps better than extraction (-36.3 against
+# -74.1 ps, on scan hops between the lane registers of u_dist01, whose leaf clock nets came out longer than
+# estimated), so the last repair is made here, where only the new cells' own nets are estimated. The margin
+# covers the extraction of those nets and flat timing's reading of the tiles.
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+
+# Legalize only the new and resized cells
+# Every other routed cell is locked while they are legalized, so that no routed neighbour moves.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
+if {[catch {check_placement -verbose -report_file $reports/hold_place_check.json}]} {
+  exec python3 [file dirname [info script]]/placement_findings.py $reports/hold_place_check.json {*}$tiles >@ stdout
+}
+global_connect
+
+# Unroute every net of a new, resized or moved cell
+set touched [dict create]
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set unrouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "hold: $new_cells new cells, $changed_cells resized or moved, $unrouted nets unrouted"
+
+# Route the changes, and the markers that the route stage left
+global_route -end_incremental -congestion_report_file $reports/hold_congestion.rpt -allow_congestion
+detailed_route -output_drc $reports/hold_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) -verbose 1
+set markers 0
+if {[file exists $reports/hold_drc.rpt]} {
+  set channel [open $reports/hold_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+}
+puts "hold: $markers DRC markers after the last iteration"
+
+# Report on the new guides and the extracted wires that remain
+estimate_parasitics -global_routing
+report_slack "repaired"
+
+write_db $build/5_4_hold.odb
+puts "hold: wrote $build/5_4_hold.odb"
