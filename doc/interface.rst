@@ -100,13 +100,13 @@ Top ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 140
+     - 141
      - scan clocks
-     - chain inputs, tile k's 16 chains at bits 16k+15:16k, the top's 12
-       chains at bits 139:128
+     - chain inputs, tile k's 16 chains at bits 16k+15:16k, the top's 13
+       chains at bits 140:128
    * - ``scan_out``
      - out
-     - 140
+     - 141
      - scan clocks
      - chain outputs, numbered as ``scan_in``
    * - ``scan_phase``

@@ -364,7 +364,8 @@ carries the south tiles' input lanes and the coefficient broadcast between the
 west and east pockets, and at 5 um its horizontal layers overflowed in global
 route. Each pair's two notches and the channel between them form a pocket of
 about 105 x 42 um. Tile k's 16 scan chains hold about 260 flops each, and
-the top's 12 chains 302 or 303, under the limit of 320.
+the top's 13 chains 297 or 298 (3,864 scan flops once the coefficient offer
+is registered), under the limit of 320.
 
 Clocking, reset and test
 ------------------------

@@ -2,7 +2,7 @@
 
 module eec_top #(
   localparam int TILE_CHAINS = 16,
-  localparam int TOP_CHAINS = 12,
+  localparam int TOP_CHAINS = 13,
   localparam int NUM_PATTERNS = 4
 ) (
   input  logic                                clk,

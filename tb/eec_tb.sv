@@ -49,8 +49,8 @@ module eec_tb;
   logic pslverr;
   logic test_mode;
   logic scan_en;
-  logic [139:0] scan_in;
-  logic [139:0] scan_out;
+  logic [140:0] scan_in;
+  logic [140:0] scan_out;
   logic scan_phase;
 
   eec_top dut (
@@ -1334,7 +1334,7 @@ module eec_tb;
       clk = 1'b0;
       for (int i = 0; i < 4; i++)
         scan_in[32 * i +: 32] = $urandom;
-      scan_in[139:128] = 12'($urandom);
+      scan_in[140:128] = 13'($urandom);
     end
     #(period_ns);
   endtask

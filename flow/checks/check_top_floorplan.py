@@ -267,7 +267,7 @@ clock_x = (clock_pin.xMin() + clock_pin.xMax()) / 2
 check(abs(clock_x - (die.xMin() + die.xMax()) / 2) <= CHANNEL_MAX * dbu,
       f"clk is {um(clock_x):.3f} um along the south edge, not at its middle")
 
-# Scan chains: the top's own on scan_in and scan_out [128 +: 12], each tile's on its own ports
+# Scan chains: the top's own on scan_in and scan_out [128 +: 13], each tile's on its own ports
 def chain_loads(net, depth=0):
     """SI pins and ports that a net reaches, through buffers and inverters."""
     found = [("port", bterm.getName()) for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
@@ -295,7 +295,7 @@ stray_scan = [name for name in scan_flops if "noscan" in name or "phase_noscan" 
 check(not stray_scan, f"{len(stray_scan)} flops of the phase counter are scan flops, for example {stray_scan[:3]}")
 chained = set()
 lengths = []
-for index in range(128, 140):
+for index in range(128, 141):
     net = block.findBTerm(f"scan_in[{index}]").getNet()
     length = 0
     last = None

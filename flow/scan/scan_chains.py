@@ -8,7 +8,7 @@ TOP = "eec_top"
 TILE = "eec_tile"
 TILES = 8
 TILE_CHAINS = 16
-TOP_CHAINS = 12
+TOP_CHAINS = 13
 CHAIN_LIMIT = 320
 PASS_THROUGH = {"buffer": 0, "inverter": 1}
 

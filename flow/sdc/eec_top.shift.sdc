@@ -50,10 +50,10 @@ for {set tile 0} {$tile < 8} {incr tile} {
 
 # Top chains on the top phase clock
 set outside [at_mean_arrival scan_clk_top]
-set_input_delay {*}$outside -max 2000 [get_ports {scan_in[139:128]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[139:128]}]
-set_output_delay {*}$outside -max 2000 [get_ports {scan_out[139:128]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[139:128]}]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[140:128]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[140:128]}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[140:128]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[140:128]}]
 
 # Reset and phase flag on clk
 # Their registers, the first reset register and the phase counter, run on the free-running clk.

@@ -31,19 +31,40 @@ proc report_slack {label} {
 }
 report_slack "extracted"
 
-# Repair on the extracted wires
+# Repair on the extracted wires, in the functional mode and then in shift
 # In run top-route-4 the global route's estimate read hold at FF 37.8 ps better than extraction (-36.3 against
 # -74.1 ps, on scan hops between the lane registers of u_dist01, whose leaf clock nets came out longer than
 # estimated), so the last repair is made here, where only the new cells' own nets are estimated. The margin
-# covers the extraction of those nets and flat timing's reading of the tiles.
+# covers the extraction of those nets and flat timing's reading of the tiles. Sign-off of that run also read
+# 265 pins over the slew limit, the worst 3.7 ns on the coefficient broadcast, which repair_design mends here.
+# The flow's earlier stages time the functional mode alone, and sign-off read two kinds of miss in shift
+# there: hold from the scan_in ports into the tiles' chains (-171.9 ps at SS), whose flops are clocked the
+# tile's insertion delay after the pin that the port budget counts from, and setup from the phase counter to
+# the far pockets' stagger gates (-55.2 ps at SS). The shift round repairs both with the shift constraints.
+# The hold buffers of ASAP7 (HB*xp67) are freed for the long hold delays that the shift round needs.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+report_slack "functional round"
+
+# OpenSTA has no command that drops the constraints read, so the shift file is read over the functional one:
+# its clock and port delays replace the functional ones, its case analysis holds test_mode and scan_en at 1,
+# and the functional exceptions that remain only cut paths. Timing is not reported after this round, since it
+# mixes the two views; the finish stage times the result afresh.
+read_sdc $::env(TOP_SDC_SHIFT)
+read_spef -corner slow $build/5_3_extract_SS.spef
+read_spef -corner fast $build/5_3_extract_FF.spef
+report_slack "shift, before its round"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+repair_timing -hold -hold_margin 8 -max_buffer_percent 15
+report_slack "shift round"
 
 # Legalize only the new and resized cells
 # Every other routed cell is locked while they are legalized, so that no routed neighbour moves.
@@ -106,10 +127,6 @@ if {[file exists $reports/hold_drc.rpt]} {
   close $channel
 }
 puts "hold: $markers DRC markers after the last iteration"
-
-# Report on the new guides and the extracted wires that remain
-estimate_parasitics -global_routing
-report_slack "repaired"
 
 write_db $build/5_4_hold.odb
 puts "hold: wrote $build/5_4_hold.odb"

@@ -12,7 +12,7 @@ report_path = os.path.join(build, "reports", "scan_chains.txt")
 
 CHAIN_LIMIT = 320
 FIRST_CHAIN = 128
-CHAINS = 12
+CHAINS = 13
 BAND = 4.0
 SCAN_FLOP = re.compile(r"SDFH")
 SYNC_FIRST_STAGE = re.compile(r"_sync/meta")

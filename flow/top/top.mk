@@ -54,6 +54,7 @@ export TOP_FLOORPLAN_ODB := $(TOP)/2_floorplan.odb
 export TOP_PDN_ODB := $(TOP)/3_pdn.odb
 export TOP_PLACE_ODB := $(TOP)/4_place.odb
 export TOP_SDC_FUNC := flow/sdc/eec_top.func.sdc
+export TOP_SDC_SHIFT := flow/sdc/eec_top.shift.sdc
 export TILE_POWER_FILE := $(TOP_REPORTS)/tile_power_w.txt
 export TOP_POWER_FILE := $(TOP_REPORTS)/top_power_w.txt
 export TILE_LEF TILE_PLACE_ODB TILE_LIB_SLOW TILE_TREE_LIB_SLOW TILE_TREE_LIB_FAST TILE_INSERTION_SLOW TILE_INSERTION_FAST TOP_M7_PITCH TOP_M7_WIDTH TOP_PLACE_DENSITY TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS
@@ -233,7 +234,7 @@ hold-top: $(TOP)/5_4_hold.odb
 
 $(TOP)/stamps/hold.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
   $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/hold.md5: $(TOP_EXTRACT) flow/top/hold.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/hold.md5: $(TOP_EXTRACT) flow/top/hold.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(TOP_SDC_SHIFT) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_4_hold.odb: $(TOP)/stamps/hold.md5

@@ -37,8 +37,8 @@ module eec_scan_tb;
   logic pslverr;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [139:0] scan_in = '0;
-  logic [139:0] scan_out;
+  logic [140:0] scan_in = '0;
+  logic [140:0] scan_out;
   logic scan_phase;
 
   eec_top dut (
