@@ -111,7 +111,6 @@ module eec_adapt #(
   logic                    next_epoch_odd;
   logic                    apply_set;
   logic [SET_BITS-1:0]     broadcast;
-  logic                    epoch_advance;
   logic [SET_BITS-1:0]     broadcast_stay;
   logic [SET_BITS-1:0]     broadcast_move;
   logic [SET_BITS-1:0]     broadcast_d;
@@ -169,20 +168,17 @@ module eec_adapt #(
   end
 
   // Offer the set of the next word's epoch
-  // Epochs 0 and 1 get the reset set, and a later epoch m gets slot m mod 2. The offer is registered from the
-  // next state of the epoch count and the slots, so that it changes at the same edges as they do and the
-  // pockets' coefficient registers see it straight from a register: decoded from the epoch count, with its
+  // Epochs 0 and 1 get the reset set, and a later epoch m gets slot m mod 2. The offer is a register, so that
+  // the pockets' coefficient registers see it straight from a flop: decoded from the epoch count, with its
   // fanout of 252 multiplexers, it missed setup into the far pocket by 196.9 ps at SS in run top-route-4.
-  // Both candidates come from registers, so that eq_valid, which decides the advance, only selects between them.
-  assign epoch_advance = accept && word_index == 4'd15;
+  // The pockets load the offer only while epoch_start is high, from the advance until the epoch's first word,
+  // so while the epoch's last word is awaited the offer already holds the next epoch's set. It then follows
+  // from registers alone and needs no eq_valid, which missed setup into a decoded advance by 43.7 ps at SS.
   assign broadcast_stay = next_epoch != 2'd2 ? RESET_SET : slot_d[next_epoch_odd];
   assign broadcast_move = next_epoch == 2'd0 ? RESET_SET : slot_d[!next_epoch_odd];
-  assign broadcast_d = !reset_first_n ? RESET_SET : epoch_advance ? broadcast_move : broadcast_stay;
+  assign broadcast_d = !reset_first_n ? RESET_SET : word_index == 4'd15 ? broadcast_move : broadcast_stay;
 
-  // Clock the offer only while the epoch count or a slot can change
-  // The gate's enable comes from registers alone: the advance waits on the epoch's last word, so the offer is
-  // clocked while that word is awaited. An enable with eq_valid in it missed setup at a pocket's gate by
-  // 113.8 ps at SS in run top-route-3.
+  // Clock the offer only while the word count or a slot can change it
   assign broadcast_change = !reset_first_n || word_index == 4'd15 || derive_stage[1];
 
   eec_clock_gate u_broadcast_gate (

@@ -103,13 +103,19 @@ decoded from those two registers by 252 multiplexers, whose select net alone
 took 381 ps (an ``AND2`` into three buffers and a ``NAND2x1`` at a 388.6 ps
 slew) before the 450 ps of wire to the east pockets. The change:
 
-* the offered set is a register, loaded from the next state of the epoch
-  count and of the two slots, so it changes at the same edges as the decoded
-  set did and the pockets' coefficient registers load the same values;
-* ``eq_valid``, which decides the advance of the epoch count, only selects
-  between two candidates decoded from registers;
+* the offered set is a register, so the pockets' coefficient registers load
+  it straight from a flop;
+* the pockets load the offer only while ``epoch_start`` is high, from the
+  advance of the epoch count until the epoch's first word, so while the
+  epoch's last word is awaited the register already takes the next epoch's
+  set, and the offer follows from registers alone;
 * the register has a clock gate of its own, whose enable comes from registers
   alone (the first reset register, the word count at the epoch's last word,
-  and the derivation stage that writes a slot).
+  and the derivation stage that writes a slot);
+* the top has 13 scan chains in place of 12, since its 3,864 scan flops would
+  otherwise make chains of 322.
 
-The top's bench passed (15 of 15) on this RTL before the run.
+A first version took the advance from ``eq_valid`` in the same cycle, and the
+first start of run ``top-route-5`` (commit 419cb90) missed setup from that port
+into the offer by 43.7 ps at SS after the clock tree (-6,483.1 ps in all). The
+top's bench passed (15 of 15) on each version before its run.

@@ -84,8 +84,11 @@ report_slack "routed"
 # Repair on the routed wires and route the changes
 # The changed nets are routed again with the same ranking, which the first repair's route went without: its
 # context lanes then crossed the south margin over the tiles, on 400 um of wire for 60 um.
+# repair_design is left to the repair on the extracted wires after the detailed route: here it stopped the router
+# with GRT-0183 (heap underflow in the 3D maze route of a net that it had just buffered) in the second round of
+# run top-route-4 and in the first round of run top-route-5, before its buffers were legalized. Placement has
+# repaired the long wires already.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 200
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 6 -max_buffer_percent 40
 detailed_placement
@@ -101,11 +104,8 @@ if {$overflow > 0} {
   error "global_route: $overflow overflowed regions after repair in $congestion"
 }
 
-# Count the slew and capacitance misses on the new routes
-# The incremental route can take a repaired net another way than its estimate: in run top-route-3, 67 misses
-# were left after it, the worst 5.1 ns on the coefficient broadcast. A second round of repair_design in
-# incremental mode stopped the global router with GRT-0183 (heap underflow) in run top-route-4, so the misses
-# are counted here and left to the report.
+# Count the slew and capacitance misses on the routed guides
+# They are left to the repair on the extracted wires.
 estimate_parasitics -global_routing
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "global_route: $electrical slew and capacitance misses after the repaired route"
