@@ -1,21 +1,28 @@
-# Top setup and hold repair on the extracted wires of the routed top
+# Top setup and hold repair on the extracted wires of the routed top, one mode a round
 
 set ::env(CORNERS) "slow fast"
 source [file dirname [info script]]/../common/read_liberty.tcl
 read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
 read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
-read_db $::env(TOP_BUILD)/5_3_extract.odb
+read_db $::env(HOLD_INPUT)
 set build $::env(TOP_BUILD)
+set mode $::env(HOLD_MODE)
 set reports $::env(TOP_REPORTS)
 set block [ord::get_db_block]
 
-# Time the filled top on its own extracted parasitics
-# The SPEF is read again after the SDC, since a load set after it is timed wrongly until then.
+# Time the top on the extracted parasitics of the routed top
+# The SPEF is read again after the SDC, since a load set after it is timed wrongly until then. In the shift
+# round the functional round's new nets are not in it and carry no wire, which reads their hold pessimistically.
+# OpenSTA cannot replace a port delay that has a reference pin, so each mode is repaired in a session of its own.
 read_spef -corner slow $build/5_3_extract_SS.spef
 read_spef -corner fast $build/5_3_extract_FF.spef
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC_FUNC)
-source [file dirname [info script]]/flow_modes.tcl
+if {$mode eq "func"} {
+  read_sdc $::env(TOP_SDC_FUNC)
+  source [file dirname [info script]]/flow_modes.tcl
+} else {
+  read_sdc $::env(TOP_SDC_SHIFT)
+}
 read_spef -corner slow $build/5_3_extract_SS.spef
 read_spef -corner fast $build/5_3_extract_FF.spef
 source $platform_dir/setRC.tcl
@@ -31,17 +38,17 @@ proc report_slack {label} {
 }
 report_slack "extracted"
 
-# Repair on the extracted wires, in the functional mode and then in shift
+# Repair on the extracted wires
 # In run top-route-4 the global route's estimate read hold at FF 37.8 ps better than extraction (-36.3 against
 # -74.1 ps, on scan hops between the lane registers of u_dist01, whose leaf clock nets came out longer than
 # estimated), so the last repair is made here, where only the new cells' own nets are estimated. The margin
 # covers the extraction of those nets and flat timing's reading of the tiles. Sign-off of that run also read
-# 265 pins over the slew limit, the worst 3.7 ns on the coefficient broadcast, which repair_design mends here.
-# The flow's earlier stages time the functional mode alone, and sign-off read two kinds of miss in shift
-# there: hold from the scan_in ports into the tiles' chains (-171.9 ps at SS), whose flops are clocked the
-# tile's insertion delay after the pin that the port budget counts from, and setup from the phase counter to
-# the far pockets' stagger gates (-55.2 ps at SS). The shift round repairs both with the shift constraints.
-# The hold buffers of ASAP7 (HB*xp67) are freed for the long hold delays that the shift round needs.
+# 265 pins over the slew limit, the worst 3.7 ns on the coefficient broadcast, which repair_design mends in the
+# functional round. The flow's earlier stages time the functional mode alone, and sign-off read two kinds of
+# miss in shift there: hold from the scan_in ports into the tiles' chains (-171.9 ps at SS), whose flops are
+# clocked the tile's insertion delay after the pin that the port budget counts from, and setup from the phase
+# counter to the far pockets' stagger gates (-55.2 ps at SS). The shift round repairs both. The hold buffers of
+# ASAP7 (HB*xp67) are freed for the long hold delays that the shift round needs.
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -49,22 +56,12 @@ foreach inst [$block getInsts] {
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-report_slack "functional round"
-
-# OpenSTA has no command that drops the constraints read, so the shift file is read over the functional one:
-# its clock and port delays replace the functional ones, its case analysis holds test_mode and scan_en at 1,
-# and the functional exceptions that remain only cut paths. Timing is not reported after this round, since it
-# mixes the two views; the finish stage times the result afresh.
-read_sdc $::env(TOP_SDC_SHIFT)
-read_spef -corner slow $build/5_3_extract_SS.spef
-read_spef -corner fast $build/5_3_extract_FF.spef
-report_slack "shift, before its round"
+if {$mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -max_buffer_percent 15
-report_slack "shift round"
+report_slack "$mode round"
 
 # Legalize only the new and resized cells
 # Every other routed cell is locked while they are legalized, so that no routed neighbour moves.
@@ -82,8 +79,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
-if {[catch {check_placement -verbose -report_file $reports/hold_place_check.json}]} {
-  exec python3 [file dirname [info script]]/placement_findings.py $reports/hold_place_check.json {*}$tiles >@ stdout
+if {[catch {check_placement -verbose -report_file $reports/hold_${mode}_place_check.json}]} {
+  exec python3 [file dirname [info script]]/placement_findings.py $reports/hold_${mode}_place_check.json {*}$tiles >@ stdout
 }
 global_connect
 
@@ -118,15 +115,15 @@ dict for {name net} $touched {
 puts "hold: $new_cells new cells, $changed_cells resized or moved, $unrouted nets unrouted"
 
 # Route the changes, and the markers that the route stage left
-global_route -end_incremental -congestion_report_file $reports/hold_congestion.rpt -allow_congestion
-detailed_route -output_drc $reports/hold_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) -verbose 1
+global_route -end_incremental -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion
+detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) -verbose 1
 set markers 0
-if {[file exists $reports/hold_drc.rpt]} {
-  set channel [open $reports/hold_drc.rpt]
+if {[file exists $reports/hold_${mode}_drc.rpt]} {
+  set channel [open $reports/hold_${mode}_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $channel]]
   close $channel
 }
 puts "hold: $markers DRC markers after the last iteration"
 
-write_db $build/5_4_hold.odb
-puts "hold: wrote $build/5_4_hold.odb"
+write_db $::env(HOLD_OUTPUT)
+puts "hold: wrote $::env(HOLD_OUTPUT)"
