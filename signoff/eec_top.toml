@@ -43,3 +43,55 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+# Reset handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.apb_hold", "u_regs.core_request", "u_regs.core_hold"]
+reason = "Each reset is carried into the other domain through an eec_sync, and neither end of the register crossing is released before the other side's flag has passed its synchronizer."
+
+# Request and acknowledge toggles
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
+gated_by = ["u_regs.core_request", "u_regs.core_hold", "u_regs.apb_hold"]
+reason = "Each toggle crosses through an eec_sync. The synchronizer is cleared while its own end of the crossing is held in reset, by a signal of its own domain, so that a reset alone cannot replay a transfer."
+
+# Held request into clk
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_write", "u_regs.held_index", "u_regs.coef_c_value", "u_regs.coef_t_value"]
+reason = "The write flag, index and data of a request are loaded with its toggle and stay still until the acknowledge returns. The clk side uses them only from the edge at which the synchronized request toggle starts the service."
+
+# Read data into pclk
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+to = ["u_regs.prdata"]
+reason = "read_data is taken two edges after the service starts and holds until the next request. prdata loads it only once the synchronized acknowledge toggle matches the request."
+
+# Scan inputs in func and capture
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "These ports reach only the scan inputs of the tiles' chain heads. scan_en is held at 0 in func and capture, since it changes only while clk is stopped, so every scan mux selects D and no register samples the chains' inputs. Shift times them against the phase clocks."
+
+# APB chain tail in func
+[[crossing]]
+scheme = "other"
+from = ["u_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "A top chain that ends on an APB register (prdata[15] at present) drives its scan_out from pclk in func, where scan_out carries no function. The chains are unloaded only in shift, where test_mode puts the APB registers on the top's gated clk."
+
+# Unread APB inputs
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "Registers are word aligned, so address bits 1:0 are ignored, and no register has a writable field above bit 23, so write data bits 31:24 are never stored (interface description, Register file)."
+
+# Registers that synthesis removes
+[[retimed]]
+registers = ["u_adapt.square[0]", "u_adapt.g_slot[0].held_set[187]", "u_adapt.g_slot[1].held_set[187]", "u_adapt.broadcast[187]"]
+reason = "Qtrunc of the single-symbol pattern is 32 for every C, so bit 187 of every coefficient set is a constant 1. Synthesis ties it high in both slots and in the registered offer, and each pocket's coef_energy[15] loads the tie. square[0] is the lowest bit of C and square[1] is always 0, so with pattern weights of at most 3 square[0] never reaches bits 18:9 of an energy, and synthesis removes it as unloaded."
