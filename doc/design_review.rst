@@ -239,3 +239,39 @@ Faults found in implementation
        ``blk_valid`` registers late (-40.6 ps into ``u_dist45`` after global
        route in run ``top-route-4``): open.
      - run ``top-route-4``, global route
+   * - I6
+     - The coefficient set offered to the pockets was decoded from the epoch
+       count by 252 multiplexers, and their select net took 381 ps before the
+       450 ps of wire to the east pockets. Extracted setup missed by 196.9 ps
+       at SS into ``u_dist45`` in run ``top-route-4``, and sign-off read the
+       same figure with 265 pins over the slew limit on that broadcast.
+     - serious
+     - The offer is a register in ``eec_adapt``. The pockets load it only while
+       ``epoch_start`` is high, so while an epoch's last word is awaited it
+       already holds the next epoch's set, and it follows from registers
+       alone. Open until a routed run confirms it.
+     - bench (15 of 15 on the new RTL); run ``top-route-5``
+   * - I7
+     - The top's flow timed the functional mode only. Sign-off of run
+       ``top-route-4`` found misses in shift that no stage had seen: hold
+       from ``scan_in`` into the tiles' chain heads (-171.9 ps at SS), whose
+       flops are clocked the tile's insertion delay after its pin, and setup
+       from the phase counter into the far pocket's stagger gate (-55.2 ps at
+       SS).
+     - serious
+     - A repair round on the extracted wires of the routed top in each of
+       func and shift, each in a session of its own (``flow/top/hold.tcl``).
+       On run ``top-route-4``'s database the functional round took setup from
+       -196.9 to -64.6 ps at SS and hold from -74.1 to +2.2 ps at FF before its
+       route. Open until a routed run confirms both rounds.
+     - run ``top-route-5``
+   * - I8
+     - The lane registers of the pockets are port registers, which sign-off
+       holds within 44.4 ps of the mean clock arrival. The top's tree clocked
+       them up to 232.2 ps from it at SS in run ``top-route-4``, because some
+       leaf nets in ``u_dist01`` were routed far longer than the tree builder
+       estimated (one leaf buffer 153.5 ps behind its driver at FF).
+     - serious
+     - Open: a tree whose branch buffers sit in the pockets and channels
+       rather than over the tiles, and leaf nets that the router keeps short.
+     - sign-off of run ``top-route-4``, clocks

@@ -188,6 +188,51 @@ clocks.
      - 2,166
      - 3,276.5 (top's own cells)
      - top-route-4.rst
+   * - top-route-4 sign-off
+     - top
+     - b08cdbb
+     - full sign-off in both power variants: fails
+     - -196.9
+     - -4,709
+     - -171.9 (shift, SS)
+     -
+     - 1,914 router markers, 49 shorts
+     - 3,276.5 (top's own cells)
+     - top-route-4.rst, Sign-off
+   * - tile-route-2 sign-off again
+     - tile
+     - 419cb90 (func), f1891f5 (shift)
+     - full sign-off on the top's later RTL: passes in both variants
+     - +9.5
+     - 0
+     - +5.5
+     -
+     - 0
+     - 6,021.4
+     - tile-route-2.rst
+   * - top-route-5
+     - top
+     - 3d7cde5
+     - global route with repair; detailed route running at the end of its
+       session
+     - +5.8 (after global route)
+     - 0
+     - -21.9
+     - 0
+     -
+     -
+     - top-route-5.rst
+   * - make ci
+     - both
+     - f1891f5
+     - bench, coverage and mutants at both levels; both flows through placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
    * - make ci
      - both
      - 55801e0

@@ -290,3 +290,20 @@ the first sign-off of this tile, before the second hold round, the shift
 variant's power check read the tile's clock in the shift run at 0.888 ns
 against the mode's 7.1104 ns and failed, so that run had no shift IR; this
 run read 7.1032 ns and passed. The cause of the first reading was not found.
+
+Sign-off on the top's later RTL
+-------------------------------
+
+The tile's bench is the top's bench, so sign-off's ``levels`` check at the
+top found the tile's reports older than the top's RTL once ``eec_distribute``
+and ``eec_adapt`` had changed. Both variants were run again on the same
+database and GDS::
+
+   SIGNOFF PASS eec_tile-func: 26 passed
+   SIGNOFF PASS eec_tile-shift: 26 passed
+
+The workload variant started at commit 419cb90, and ``eec_adapt`` changed
+again (commit 3d7cde5) while it ran, after its bench had compiled: its report
+hashes the later file, while its bench ran the earlier one. The top's bench
+passed on both versions, and the shift variant ran wholly on the later RTL
+(commit f1891f5).

@@ -137,9 +137,7 @@ hops between lane registers in ``u_dist01`` (-74.1 ps), which the flow's
 repair had brought to -36.3 ps on the global route's estimate. The stream
 stage wrote the GDS with the tile's layout merged (170 cells).
 
-``signoff`` has not run on this database: the route ended 40 minutes before
-the session's end, and the sign-off of a top takes longer than that. The
-targets check passed on it (``runs/own-checks.rst``).
+The targets check passed on it (``runs/own-checks.rst``).
 
 What the next run needs, from these reports:
 
@@ -153,3 +151,96 @@ What the next run needs, from these reports:
 
 .. image:: img/top_route4_final.png
    :width: 600
+
+Sign-off
+--------
+
+``signoff run signoff/eec_top.toml`` ran in full on this database at commit
+b08cdbb, in the workload variant (``-j 8 --record``, 62 minutes) and in the
+shift variant (``-D activity=shift -D tile_run=so_tile_full_shift``). The
+first start of the shift variant was stopped by the kernel's out-of-memory
+killer (its Python process held 21.6 GB) while a trial detailed route ran
+beside it, and it was run again from a checkout of b08cdbb, since the shift
+constraints of later commits name a 13th top chain that this database lacks.
+
+Both variants fail on the same checks, since they share the database, the
+modes and the timing; they differ in the workload that drives power and IR.
+The shift variant's result::
+
+   SIGNOFF FAIL eec_top-shift (not signed off): 5 passed; failed: gatesim, size,
+   equiv, grid, antenna, power, ir, corners, parasitics, sdc, constrained,
+   exceptions, record; open: rtl, structure, crossings, placement, macros,
+   routing, drc, lvs, slack, clocks, electrical, levels
+
+It read 41.9 mW at SS for the shift run (37.3 mW of it in the tiles, each at
+the 4.66 mW of the tile's own shift run) and a static drop of 0.62% on ``VDD``
+and 0.45% on ``VSS``. It took 164 minutes beside the next run's detailed
+route.
+
+The workload variant's result::
+
+   SIGNOFF FAIL eec_top-func (not signed off): 6 passed; failed: gatesim, size,
+   equiv, grid, antenna, power, ir, corners, parasitics, sdc, constrained,
+   exceptions, record; open: rtl, structure, crossings, placement, macros,
+   routing, drc, lvs, slack, clocks, electrical, levels
+
+Every check in the failed list failed only because its pending row had
+nothing left to cover: they pass on this database. What remains open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - finding
+     - cause
+   * - slack
+     - setup -196.9 ps at SS in func and capture (96 endpoints); hold -119.3 ps
+       at FF in func (744 endpoints, ``eq_data`` into the lane registers of
+       ``u_dist01``); hold -171.9 ps at SS in shift (``scan_in`` into the
+       tiles' chains); setup -55.2 ps at SS in shift (phase counter into
+       ``u_dist45``'s stagger gate)
+     - the decoded coefficient offer; the lane registers' clock skew; the
+       flow repairs only the functional mode
+   * - clocks
+     - port-register skew 232.2 ps at SS against 44.4 ps (220 of 1,252
+       registers, the worst ``u_dist01/blk_data[58]``); clock slew 68.1 ps at
+       TT against 60 ps on 6 pins
+     - long leaf nets of the top's tree in ``u_dist01``
+   * - electrical
+     - 265 pins over the slew limit at SS, the worst 3.66 ns at
+       ``u_dist45/coef_energy[10]``
+     - the coefficient broadcast, left after the global route's repair
+   * - routing, drc, lvs
+     - 1,914 router markers; 77,988 markers in 21 rules beyond a stock
+       block's, on 265 of the die's 1,323 windows; 49 shorts, one of them
+       joining ``VDD`` and ``VSS``
+     - the detailed route stopped after two passes
+   * - crossings, structure, rtl
+     - 764 crossings with no entry; 10 unread APB inputs; 4 registers whose
+       next state differs through bit 187 of the coefficient slots
+     - entries missing from the configuration (added since; see below)
+   * - placement, macros
+     - check_placement reports padding on the eight tiles; 485,729 overlaps
+       between the tiles and the pockets' cells
+     - sign-off takes each tile's bounding box, and the pockets fill the
+       tiles' notches (``signoff/pending``, a tool row)
+   * - levels
+     - the tile's reports are older than the top's RTL
+     - the tile's bench is the top's bench; its sign-off was run again
+
+Power and IR passed: 202.5 mW at SS for the workload (186.9 mW of it in the
+tiles), and a static drop of 1.62% on ``VDD`` and 0.98% on ``VSS`` against
+2.08%, from the 26 bump pads of each rail.
+
+The configuration entries that the crossings, structure and rtl checks lacked
+were written after this run and tried on this database with ``--only
+crossings,structure`` (shift mode read from the constraints of b08cdbb):
+both passed, with every crossing listed. They are the reset handshake and the
+request and acknowledge toggles as synchronizers, the held request and the
+read data as qualified by them, the scan inputs into the tiles' chain heads
+and one top chain's tail on an APB register as other (taken on their written
+reasons), the unread APB inputs (word-aligned addresses, no writable field
+above bit 23), and bit 187 of the coefficient sets (Qtrunc of the
+single-symbol pattern is 32 for every C) with ``square[0]`` (never read) as
+registers that synthesis removes.
+
