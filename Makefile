@@ -36,7 +36,8 @@ include flow/tile/tile.mk
 
 # Build both levels to GDS, run sign-off on each, then the project's own checks
 # Every step runs even after a failure, so one pass shows every miss, and the status fails if any step did.
-SIGNOFF_STEPS := views-tile finish-top signoff-tile signoff-top scan-sim reset-sim flat-sta check-targets
+SIGNOFF_STEPS := views-tile finish-top signoff-tile signoff-top scan-sim reset-sim flat-sta check-targets \
+  capture-enable
 
 .PHONY: signoff
 signoff:

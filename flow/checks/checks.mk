@@ -5,7 +5,7 @@ CHECKS_CPUS ?= 13-14
 CHECKS_JOBS ?= 2
 CHECKS_RUN := taskset -c $(CHECKS_CPUS)
 
-.PHONY: reset-sim flat-sta check-targets
+.PHONY: reset-sim flat-sta check-targets capture-enable
 
 # ---------------------------------------------------------------- four-state reset simulation
 
@@ -105,3 +105,17 @@ check-targets:
 	  --depth-log $(TARGETS)/depth.log --tile-db $(TARGETS_TILE_DB) --top-db $(TARGETS_TOP_DB) 2>&1 | \
 	  tee $(TARGETS)/targets.log | grep -E '^check-targets: ' || \
 	  { grep -q '^check-targets: FAIL' $(TARGETS)/targets.log || echo "check-targets: FAIL the script stopped (see $(TARGETS)/targets.log)"; exit 1; }
+
+# ---------------------------------------------------------------- scan enable in capture
+
+# The capture mode's false path into SI, checked against case analysis on the top's database
+CAPTURE_DB ?= $(TOP)/6_final.odb
+CAPTURE_SDC ?= flow/sdc/eec_top.capture.sdc
+
+capture-enable:
+	@test -f $(CAPTURE_DB) || { echo "capture-enable: FAIL $(CAPTURE_DB) missing"; exit 1; }
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; CAPTURE_DB=$(CAPTURE_DB) CAPTURE_SDC=$(CAPTURE_SDC) \
+	  $(CHECKS_RUN) openroad -no_init -exit -threads 1 flow/checks/capture_enable.tcl 2>&1 | \
+	  tee $(CHECKS)/capture_enable.log | grep -E '^capture-enable: ' || \
+	  { grep -q '^capture-enable: FAIL' $(CHECKS)/capture_enable.log || echo "capture-enable: FAIL the script stopped (see $(CHECKS)/capture_enable.log)"; exit 1; }

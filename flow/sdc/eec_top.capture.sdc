@@ -41,7 +41,8 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 # Chain inputs of the top's flops
 # Capture holds scan_en at 0, so scan_en_int holds SE low on every scan flop of the top and each samples D. Paths
 # between registers into SI therefore never load data here, and shift times them on the phase clocks. The chain
-# heads from scan_in keep their hold check above.
+# heads from scan_in keep their hold check above. The capture-enable check reads the value that this mode's case
+# analysis gives the SE pin of every flop that the path covers, and fails on any that is not 0.
 set_false_path -from [all_registers] -to [get_pins */SI]
 
 # APB address and data on clk

@@ -56,7 +56,113 @@ foreach inst [$block getInsts] {
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 global_route -start_incremental
+set tap_nets {}
 if {$mode eq "func"} {
+  # Find the delay chain in front of the root registers
+  # The tree builder balances the registers on the root clock (the phase counter, its reset register and the
+  # first reset register) against the latest sinks of that net, so a chain of delay buffers clocks them about
+  # 70 ps after the mean arrival of the top's registers (run top-route-5 after global route). Three of them are
+  # port registers, which must lie within 5% of the period of that mean, so the buffers nearest them are removed,
+  # as many as the measured delay of one buffer makes up.
+  set root_register [$block findInst {reset_first_n$_DFF_P_}]
+  if {$root_register eq "NULL"} {
+    error "hold: no first reset register"
+  }
+  set net [[$root_register findITerm CLK] getNet]
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || $input eq "" || ![[$inst getMaster] isCore]} {
+      break
+    }
+    if {[string match "delaybuf_*" [$inst getName]]} {
+      if {[llength [$net getITerms]] != 2} {
+        break
+      }
+      lappend chain $inst
+    } elseif {[llength $chain]} {
+      break
+    }
+    set net [$input getNet]
+  }
+  if {[llength $chain] < 2} {
+    error "hold: [llength $chain] delay buffers in front of the root registers"
+  }
+
+  # Collect the registers below the chain
+  set below [[[lindex $chain 0] findITerm Y] getNet]
+  set frontier [list $below]
+  set root_pins {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend root_pins [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+      } else {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && $output ne "" && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+
+  # Measure the chain's step and the root registers' offset at SS
+  proc root_arrival {pin} {
+    worst_slack -max
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals clk slow]} {
+      error "hold: no clk arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $arrivals clk slow]]
+  }
+  set total 0.0
+  foreach pin $root_pins {
+    set total [expr {$total + [root_arrival $pin]}]
+  }
+  set root_mean [expr {$total / [llength $root_pins]}]
+  set all_mean [mean_clock_arrival clk slow]
+  set step [expr {[root_arrival [get_pins [[lindex $chain 0] getName]/A]] - \
+    [root_arrival [get_pins [[lindex $chain 1] getName]/A]]}]
+  set count [expr {min([llength $chain] - 1, max(0, round(($root_mean - $all_mean) / $step)))}]
+  puts [format "hold: %d root registers at %.1f ps against a mean of %.1f ps, %d delay buffers of %.1f ps, %d removed" \
+    [llength $root_pins] $root_mean $all_mean [llength $chain] $step $count]
+
+  # Remove the buffers nearest the registers
+  set tap_nets {}
+  foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+    set upstream [[$inst findITerm A] getNet]
+    set downstream [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$downstream getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $downstream
+    set tap_nets [list [$upstream getName]]
+  }
+  if {$count > 0} {
+    set total 0.0
+    foreach pin $root_pins {
+      set total [expr {$total + [root_arrival $pin]}]
+    }
+    puts [format "hold: root registers now at %.1f ps, on %s" [expr {$total / [llength $root_pins]}] $tap_nets]
+  }
+
   repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
@@ -103,6 +209,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach name $tap_nets {
+  dict set touched $name [$block findNet $name]
 }
 set unrouted 0
 dict for {name net} $touched {

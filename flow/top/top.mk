@@ -288,6 +288,7 @@ check-top: $(TOP)/4_place.odb
 
 # CI: the tile's abstract from its placement, the placed top against its floorplan, then sign-off's early checks
 ci-top: $(TILE_LEF) check-top
+	$(MAKE) --no-print-directory capture-enable CAPTURE_DB=$(TOP)/4_place.odb
 	signoff run signoff/eec_top.toml --early $(TOP)/4_place.odb --out $(TOP)/signoff_early
 
 CI_TARGETS += ci-top
