@@ -160,6 +160,7 @@ module eec_tb;
     logic [223:0] want;
     string label;
     int counts [4];
+    schedule_word schedule;
   } expect_t;
 
   expect_t pending [$];
@@ -200,6 +201,12 @@ module eec_tb;
   logic [1015:0] golden [GOLDEN_LINES];
   logic [1015:0] golden_expect [$];
   int golden_checked = 0;
+  bit schedule_on = 0;
+  coef_set_t schedule_derived [$];
+  int schedule_words [16];
+  int schedule_wrong [16];
+  int schedule_from_previous [16];
+  int schedule_from_next [16];
 
   // Model, checks and stimulus for one clk cycle, after its rising edge
   event tick;
@@ -247,7 +254,10 @@ module eec_tb;
         set_directed(entry);
       else
         entry.has_want = 0;
+      entry.schedule = schedule_on ? schedule_note(at_data, model.word_index) : null;
       result = model.accept(at_data);
+      if (schedule_on && result.stepped)
+        schedule_derived.push_back(model.slot[(entry.index / EPOCH_WORDS) % 2]);
       entry.data = result.data;
       entry.counts = '{8, result.flips, result.parity_fails, result.even_flips};
       if (directed) begin
@@ -280,6 +290,8 @@ module eec_tb;
           else
             progress($sformatf("%s: decisions as constructed", head.label));
         end
+        if (head.schedule != null)
+          schedule_judge(head.schedule, fec_data);
         if (recording_outputs)
           recorded_outputs.push_back(fec_data);
         if (window_open) begin
@@ -329,6 +341,54 @@ module eec_tb;
     entry.has_want = builder.want_known;
     entry.want = builder.want;
     entry.label = builder.label;
+  endfunction
+
+  // Decide the word under the reset set and under every set derived since the reset
+  // The word's own set is the one derived after the step of epoch m-2, from epoch 2 on.
+  function automatic schedule_word schedule_note(logic [783:0] word, int index);
+    schedule_word note;
+    int previous;
+    int next;
+    note = new;
+    note.index = index;
+    note.epoch = index / EPOCH_WORDS;
+    note.name.push_back("the reset set");
+    note.decided.push_back(model.decide(word, model.set_reset));
+    foreach (schedule_derived[e]) begin
+      note.name.push_back($sformatf("the set derived after epoch %0d", e));
+      note.decided.push_back(model.decide(word, schedule_derived[e]));
+    end
+    note.expected = note.epoch < 2 ? 0 : note.epoch - 1;
+    if (note.epoch >= 16 || note.expected >= note.decided.size()) begin
+      fail($sformatf("bench: no set is known for word %0d of the schedule", index));
+      return note;
+    end
+
+    // Count the words that tell the set apart from those of the epochs before and after
+    previous = note.epoch < 3 ? 0 : note.epoch - 2;
+    next = note.epoch < 1 ? 0 : note.epoch;
+    schedule_words[note.epoch]++;
+    if (note.decided[note.expected] !== note.decided[previous])
+      schedule_from_previous[note.epoch]++;
+    if (next < note.decided.size() && note.decided[note.expected] !== note.decided[next])
+      schedule_from_next[note.epoch]++;
+    return note;
+  endfunction
+
+  // Name the set that each tile used when it differs from the one in force
+  function automatic void schedule_judge(schedule_word note, logic [223:0] got);
+    string used;
+    for (int k = 0; k < TILES; k++) begin
+      if (got[28 * k +: 28] === note.decided[note.expected][28 * k +: 28])
+        continue;
+      used = "";
+      foreach (note.decided[i])
+        if (i != note.expected && got[28 * k +: 28] === note.decided[i][28 * k +: 28])
+          used = {used, used == "" ? "under " : " or ", note.name[i]};
+      schedule_wrong[note.epoch]++;
+      fail($sformatf("tile %0d decided word %0d of epoch %0d %s, but %s is in force", k, note.index, note.epoch,
+                     used == "" ? "under none of the known sets" : used, note.name[note.expected]));
+    end
   endfunction
 
   // Drive the equalizer port for the next edge
@@ -935,7 +995,80 @@ module eec_tb;
     progress($sformatf("%0d steps, %0d clipped high and %0d clipped low", model.steps, model.clips_high, model.clips_low));
     if (model.clips_high < 2 || model.clips_low < 2)
       fail("bench: the clips of C and of the thresholds were not all reached");
+
+    test_schedule();
   endtask
+
+  // Write a new C and T in every epoch while frozen, and cross the epoch boundaries back to back and with pauses
+  // A pause after an epoch's last word lets the next set be derived before the next epoch's first word, which is
+  // the case that needs the second slot. A pause before the last word holds the wait for it.
+  localparam int SCHEDULE_EPOCHS = 10;
+  localparam int BOUNDARY_NONE = 0;
+  localparam int BOUNDARY_AFTER = 1;
+  localparam int BOUNDARY_BEFORE = 2;
+
+  task automatic test_schedule();
+    int c_written [8] = '{48, -40, 24, -64, 72, 8, -16, 56};
+    int t_moved [8] = '{10, -12, 8, -10, 12, -8, 10, -12};
+    int boundary [SCHEDULE_EPOCHS] = '{BOUNDARY_NONE, BOUNDARY_NONE, BOUNDARY_AFTER, BOUNDARY_BEFORE, BOUNDARY_NONE,
+                                       BOUNDARY_AFTER, BOUNDARY_NONE, BOUNDARY_BEFORE, BOUNDARY_AFTER, BOUNDARY_NONE};
+    logic [7:0] t_value [3];
+    string used;
+    string crossing;
+    progress("coefficient schedule from a reset: C and T written in the middle of every epoch while frozen");
+    pulse_rst(2);
+    wait_core_up();
+    apb_write(ADDR_CTRL, 32'h0010_1003);
+    schedule_derived.delete();
+    schedule_words = '{default: 0};
+    schedule_wrong = '{default: 0};
+    schedule_from_previous = '{default: 0};
+    schedule_from_next = '{default: 0};
+    schedule_on = 1;
+
+    // Send each epoch with its write after word 8 and its boundary after word 14
+    for (int epoch = 0; epoch < SCHEDULE_EPOCHS; epoch++) begin
+      traffic(9, 8.0);
+      if (epoch < 8) begin
+        for (int j = 0; j < 3; j++)
+          t_value[j] = 8'(RESET_T[j] + t_moved[epoch]);
+        apb_write(ADDR_COEF_C, 32'(c_written[epoch] & 8'hFF));
+        apb_write(ADDR_COEF_T, {8'h00, t_value[2], t_value[1], t_value[0]});
+      end
+      traffic(6, 8.0);
+      if (boundary[epoch] == BOUNDARY_BEFORE)
+        wait_cycles(40);
+      traffic(1, 8.0);
+      if (boundary[epoch] == BOUNDARY_AFTER)
+        wait_cycles(40);
+    end
+    drain();
+    schedule_on = 0;
+
+    // Report the set behind every epoch and whether its words could show a lag or a lead
+    for (int epoch = 0; epoch < SCHEDULE_EPOCHS; epoch++) begin
+      used = epoch < 2 ? "the reset set" : $sformatf("the set derived after epoch %0d", epoch - 2);
+      if (boundary[epoch] == BOUNDARY_AFTER)
+        crossing = "pause after it";
+      else if (boundary[epoch] == BOUNDARY_BEFORE)
+        crossing = "pause before its last word";
+      else
+        crossing = "next epoch back to back";
+      progress($sformatf("epoch %0d under %s, %s: %0d words, %0d tiles off it, %0d words tell it from the previous epoch's set and %0d from the next",
+                         epoch, used, crossing, schedule_words[epoch], schedule_wrong[epoch],
+                         schedule_from_previous[epoch], schedule_from_next[epoch]));
+      if (schedule_words[epoch] != EPOCH_WORDS)
+        fail($sformatf("bench: epoch %0d of the schedule has %0d words", epoch, schedule_words[epoch]));
+      if (epoch > 0 && !same_set(set_in_force(epoch), set_in_force(epoch - 1)) && schedule_from_previous[epoch] == 0)
+        fail($sformatf("bench: no word of epoch %0d tells %s from the previous epoch's", epoch, used));
+      if (!same_set(set_in_force(epoch), set_in_force(epoch + 1)) && schedule_from_next[epoch] == 0)
+        fail($sformatf("bench: no word of epoch %0d tells %s from the next epoch's", epoch, used));
+    end
+  endtask
+
+  function automatic coef_set_t set_in_force(int epoch);
+    return epoch < 2 ? model.set_reset : schedule_derived[epoch - 2];
+  endfunction
 
   // Release rst_n and set up an access at the first pclk edge after
   task automatic rst_then_access(int length, bit write, logic [11:0] address, logic [31:0] wdata, output apb_t a);

@@ -221,10 +221,12 @@ package eec_tb_pkg;
     int clips_high = 0;
     int clips_low = 0;
     tile_model tile [TILES];
+    tile_model spare;
 
     function new();
       for (int k = 0; k < TILES; k++)
         tile[k] = new;
+      spare = new;
       set_reset = derive_set(RESET_C * 256, '{RESET_T[0] * 256, RESET_T[1] * 256, RESET_T[2] * 256});
       reset();
     endfunction
@@ -295,6 +297,19 @@ package eec_tb_pkg;
       return clip16(moved);
     endfunction
 
+    // Decisions of the next word under a given set, leaving the state as it is
+    function logic [223:0] decide(logic [783:0] word, coef_set_t set);
+      logic [223:0] data;
+      int y [22];
+      for (int k = 0; k < TILES; k++) begin
+        block_of(word, k, y);
+        spare.evaluate(y, set);
+        for (int p = 8; p < 22; p++)
+          data[2 * (NEW_SAMPLES * k + p - 8) +: 2] = gray(spare.d_out[p]);
+      end
+      return data;
+    endfunction
+
     function word_result_t accept(logic [783:0] word);
       word_result_t result;
       coef_set_t set;
@@ -333,6 +348,19 @@ package eec_tb_pkg;
       word_index++;
       return result;
     endfunction
+  endclass
+
+  function automatic bit same_set(coef_set_t a, coef_set_t b);
+    return a.c == b.c && a.t == b.t;
+  endfunction
+
+  // Decisions of one word under every set that its tiles could have used
+  class schedule_word;
+    int index;
+    int epoch;
+    int expected;
+    string name [$];
+    logic [223:0] decided [$];
   endclass
 
   function automatic string difference(logic [223:0] got, logic [223:0] want);
