@@ -120,7 +120,8 @@ if {$mode eq "func"} {
   # Measure the chain's step and the root registers' offset at SS
   proc root_arrival {pin} {
     worst_slack -max
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set vertex [lindex [$pin vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
     if {![dict exists $arrivals clk slow]} {
       error "hold: no clk arrival at [get_full_name $pin]"
     }
@@ -162,6 +163,136 @@ if {$mode eq "func"} {
     }
     puts [format "hold: root registers now at %.1f ps, on %s" [expr {$total / [llength $root_pins]}] $tap_nets]
   }
+
+  # Find the port registers
+  # These are the registers that an equalizer, reset or FEC port reaches through buffers and logic alone.
+  set port_registers [dict create]
+  foreach direction {input output} patterns {{eq_data* eq_valid rst_n} {fec_data* fec_valid scan_phase}} {
+    set frontier {}
+    foreach bterm [$block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend frontier [$bterm getNet]
+        }
+      }
+    }
+    set seen [dict create]
+    while {[llength $frontier]} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] != ($direction eq "input")} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          dict set port_registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+            continue
+          }
+          if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+            lappend frontier $next
+          }
+        }
+      }
+    }
+  }
+
+  # Balance the leaves that clock port registers
+  # Port registers must lie within 5% of the period (44.4 ps) of the mean clock arrival at every corner. After
+  # the route a few leaves of the tree come out late or early as a group (run top-route-4: a leaf of u_dist01
+  # 232 ps late behind a chain of long-wire buffers). Each leaf driver, and the driver above it, is resized
+  # wherever that brings the port registers nearer the mean at SS. A change is judged on every port register,
+  # since a larger driver loads its parent and delays its sibling leaves (run top-route-5: judged on its own
+  # leaf alone, sizing up nine leaves of u_dist01 took the port registers past 44.4 ps from 2 to 19).
+  set port_pins {}
+  set leaves [dict create]
+  dict for {name inst} $port_registers {
+    set pin [get_pins [string map {\\ {}} $name]/CLK]
+    lappend port_pins $pin
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin
+  }
+  proc port_skew {pins mean} {
+    set over 0
+    set worst 0.0
+    foreach pin $pins {
+      set offset [expr {abs([root_arrival $pin] - $mean)}]
+      if {$offset > 40.0} {
+        incr over
+      }
+      set worst [expr {max($worst, $offset)}]
+    }
+    return [list $over $worst]
+  }
+  proc skew_better {trial best} {
+    lassign $trial trial_over trial_worst
+    lassign $best best_over best_worst
+    return [expr {$trial_over < $best_over || ($trial_over == $best_over && $trial_worst < $best_worst - 0.5)}]
+  }
+  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  set mean [mean_clock_arrival clk slow]
+  set skew [port_skew $port_pins $mean]
+  puts [format "hold: %d port registers on %d leaves, %d more than 40 ps from the mean at SS, the worst %.1f ps" \
+    [llength $port_pins] [dict size $leaves] {*}$skew]
+  set ranked {}
+  dict for {name pins} $leaves {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [root_arrival $pin] - $mean}]
+    }
+    lappend ranked [list [expr {abs($total / [llength $pins])}] $name]
+  }
+  set resized 0
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lassign $entry offset name
+    if {$offset < 35.0} {
+      break
+    }
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    foreach inst [list $driver] {
+      set master [[$inst getMaster] getName]
+      set flavour [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+      if {[lsearch -exact $sizes $flavour] < 0} {
+        continue
+      }
+      set cell [get_cells [string map {\\ {}} [$inst getName]]]
+      set best $master
+      set index [lsearch -exact $sizes $flavour]
+      set late [expr {[root_arrival [lindex [dict get $leaves $name] 0]] > $mean}]
+      set candidates [expr {$late ? [lrange $sizes $index+1 $index+3] : [lreverse [lrange $sizes $index-3 $index-1]]}]
+      foreach size $candidates {
+        replace_cell $cell $size
+        set trial [port_skew $port_pins $mean]
+        if {[skew_better $trial $skew]} {
+          set best $size
+          set skew $trial
+        }
+      }
+      replace_cell $cell $best
+      if {$best ne $master} {
+        incr resized
+        puts [format "hold: leaf %s %.1f ps off, %s from %s to %s, now %d over 40 ps, the worst %.1f ps" \
+          $name $offset [$inst getName] $master $best {*}$skew]
+      }
+    }
+  }
+  set mean [mean_clock_arrival clk slow]
+  lassign [port_skew $port_pins $mean] over worst
+  puts [format "hold: %d clock drivers resized, %d port registers more than 40 ps from the mean of %.1f ps at SS, the worst %.1f ps" \
+    $resized $over $mean $worst]
 
   repair_design -slew_margin 10 -cap_margin 10
 }
