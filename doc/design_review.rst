@@ -272,6 +272,13 @@ Faults found in implementation
        leaf nets in ``u_dist01`` were routed far longer than the tree builder
        estimated (one leaf buffer 153.5 ps behind its driver at FF).
      - serious
-     - Open: a tree whose branch buffers sit in the pockets and channels
-       rather than over the tiles, and leaf nets that the router keeps short.
-     - sign-off of run ``top-route-4``, clocks
+     - Open. The leaf of run ``top-route-4`` that lay 232 ps late was fed
+       through three long-wire buffers from 300 um away. In run
+       ``top-route-5`` the port registers lay within 44.5 ps of the mean on
+       the extracted wires, apart from the ten registers on the root clock,
+       which the tree builder delayed 45 ps to the stagger gates. The
+       functional repair round now removes delay buffers in front of those
+       and resizes the leaf drivers nearest the limit, judging each change on
+       every port register; it has not yet run through a route.
+     - sign-off of run ``top-route-4``, clocks; the functional round of run
+       ``top-route-5``

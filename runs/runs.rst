@@ -212,15 +212,15 @@ clocks.
      - tile-route-2.rst
    * - top-route-5
      - top
-     - 3d7cde5
-     - global route with repair; detailed route running at the end of its
-       session
-     - +5.8 (after global route)
+     - 3d7cde5 (RTL), 8950b48 (route)
+     - detailed route of six passes and extraction; the functional repair
+       round stopped in its incremental global route
+     - -34.5 (extracted)
+     - -157.1
+     - -49.1
      - 0
-     - -21.9
-     - 0
-     -
-     -
+     - 298
+     - 3,233.0 (top's own cells)
      - top-route-5.rst
    * - make ci
      - both

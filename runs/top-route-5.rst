@@ -85,6 +85,96 @@ first two passes left fewer markers than in run ``top-route-4``::
    pass 1: Number of violations = 2060 (2,166 in top-route-4)
 
 Each took about 55 minutes, with the sign-off beside it. The stage was in its
-third pass at the end of the session, so its database, the repair rounds on
-the extracted wires, the GDS and sign-off are left to the next session, which
-resumes at the route stage from the database of the global route.
+third pass at the end of that session. The next session ran it again from
+the database of the global route, on twelve threads and with nothing else
+beside it (commit 8950b48, whose flow for this stage is unchanged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - markers left
+     - minutes
+   * - 0
+     - 17,829
+     - 43.3
+   * - 1
+     - 2,060
+     - 44.1
+   * - 2
+     - 1,594
+     - 9.4
+   * - 3
+     - 431
+     - 6.5
+   * - 4
+     - 306
+     - 4.1
+   * - 5
+     - 298
+     - 3.6
+
+The stage took 111 minutes and peaked at 23.7 GB. The 298 markers left are
+182 shorts, 146 of them on M6, most against the tiles' M6 obstructions beside
+their pins (113 name an obstruction), and they cluster at x = 400 to 450 um,
+between the middle tile pairs. The passes had stopped gaining, so more passes
+of this kind would not clear them; the repair rounds route them again.
+
+Extraction
+----------
+
+The extraction of the routed top, before any repair, read::
+
+   finish: slow setup WNS -34.5 ps, TNS -157.1 ps, hold WNS -43.9 ps, TNS -1106.2 ps
+   finish: fast setup WNS 107.2 ps, TNS 0.0 ps, hold WNS -49.1 ps, TNS -9417.2 ps
+
+against -196.9 ps of setup at SS and -74.1 ps of hold at FF on the extracted
+wires of run ``top-route-4``. The registered coefficient offer removed the
+-196.9 ps path.
+
+Functional repair round
+-----------------------
+
+The round on the extracted wires (``flow/top/hold.tcl`` in func, commit
+aa897eb with the leaf threshold at 41.5 ps) first moved the clock taps that
+the port-register skew limit (5% of the period, 44.4 ps from the mean clock
+arrival) calls for, and then repaired design rules, setup and hold.
+
+The tree builder had balanced the ten registers on the root clock (the phase
+counter, its reset register and the first reset register) against the
+stagger gates, 28 delay buffers of 15.8 ps down a chain, so they were clocked
+45 ps after the mean arrival. Three of them are port registers. The round
+removes the buffers nearest them, as many as the offset calls for::
+
+   hold: 10 root registers at 613.6 ps against a mean of 568.3 ps, 28 delay buffers of 15.8 ps, 3 removed
+   hold: root registers now at 565.5 ps, on delaynet_91_clk
+
+It then resizes the drivers of the leaves whose port registers lie nearest
+the limit. The first version judged each resize on the leaf's own registers
+and sized up nine drivers of ``u_dist01``'s leaves, which delayed their
+sibling leaves through the larger load on the parent: the port registers
+more than 44.4 ps from the mean went from 2 to 19, and that start was
+stopped before its route. The round now judges each resize on all 1,252
+port registers, and tries only the leaves within 3 ps of the limit, since
+each judgement times the whole top (about two minutes a leaf)::
+
+   hold: 1252 port registers on 92 leaves, 197 more than 40 ps from the mean at SS, the worst 44.5 ps
+   hold: 6 clock drivers resized, 116 port registers more than 40 ps from the mean of 568.2 ps at SS, the worst 44.6 ps
+
+The worst port register stays at 44.5 ps, on a leaf whose mean lies further
+inside the limit. The repair then read::
+
+   hold: func round slow setup WNS 8.8 ps, TNS 0.0 ps, hold WNS -16.1 ps, TNS -388.0 ps
+   hold: func round fast setup WNS 138.8 ps, TNS 0.0 ps, hold WNS -13.9 ps, TNS -311.6 ps
+   hold: 1581 new cells, 468 resized or moved, 2375 nets unrouted
+
+The round then legalized its cells and started the incremental global route
+of the 2,375 nets that it had unrouted. That route was still in its maze
+routing (``FastRouteCore::mazeRouteMSMD`` under ``endIncremental``, on one
+thread) after 35 minutes, against a few minutes for the 932 nets of the trial
+round on the extracted wires of run ``top-route-4``. The round was stopped
+there, so that the sign-off of the routed top could finish within the
+session, and no database of the repair rounds exists yet. The next session
+resumes at this round from the extracted database; the long incremental route
+is the first thing to look at, since the hold buffers crowd into the pockets
+where the route left its markers.

@@ -212,10 +212,12 @@ if {$mode eq "func"} {
   # Balance the leaves that clock port registers
   # Port registers must lie within 5% of the period (44.4 ps) of the mean clock arrival at every corner. After
   # the route a few leaves of the tree come out late or early as a group (run top-route-4: a leaf of u_dist01
-  # 232 ps late behind a chain of long-wire buffers). Each leaf driver, and the driver above it, is resized
-  # wherever that brings the port registers nearer the mean at SS. A change is judged on every port register,
-  # since a larger driver loads its parent and delays its sibling leaves (run top-route-5: judged on its own
-  # leaf alone, sizing up nine leaves of u_dist01 took the port registers past 44.4 ps from 2 to 19).
+  # 232 ps late behind a chain of long-wire buffers). The driver of each leaf whose port registers lie within
+  # 3 ps of the limit on average is resized by up to three steps wherever that brings the port registers nearer
+  # the mean at SS. A change is judged on every port register, since a larger driver loads its parent and delays
+  # its sibling leaves (run top-route-5: judged on its own leaf alone, sizing up nine leaves of u_dist01 took the
+  # port registers past 44.4 ps from 2 to 19). Each judgement times the whole top, about a minute, so only the
+  # leaves nearest the limit are tried.
   set port_pins {}
   set leaves [dict create]
   dict for {name inst} $port_registers {
@@ -258,7 +260,7 @@ if {$mode eq "func"} {
   set resized 0
   foreach entry [lsort -real -decreasing -index 0 $ranked] {
     lassign $entry offset name
-    if {$offset < 35.0} {
+    if {$offset < 41.5} {
       break
     }
     set driver [[[$block findNet $name] getFirstOutput] getInst]
