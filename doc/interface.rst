@@ -386,6 +386,21 @@ can poll ``STATUS`` to wait for the release. It takes at most 14 ``pclk``
 cycles after ``rst_n`` rises, whatever the width of the reset, because a short
 reset must first cross to the APB domain and back before the release can start.
 
+The two resets may overlap, in either order. The ``clk`` domain keeps its
+request until the APB domain has acknowledged it out of ``presetn``, and raises
+it again if ``presetn`` clears that acknowledge before the ``clk`` end of the
+crossing is released. A ``rst_n`` that is asserted during ``presetn``, or
+before it while the ``clk`` end is still held, therefore has its full effect
+once ``presetn`` rises. ``STATUS.core_reset`` then reads 1 from the first
+``pclk`` cycle after ``presetn`` if ``rst_n`` was asserted at least two cycles
+before ``presetn`` rose and ``presetn`` lasted three cycles or more, and from
+the third cycle at the latest otherwise. An access to a ``clk``-domain register
+that starts earlier waits and completes with ``pslverr``. The crossing is
+released at most 14 ``pclk`` cycles after the later of the two resets rises.
+The APB domain learns of the release of the ``clk`` end only through a
+synchronizer, so ``STATUS.core_reset`` falls a few cycles after it, and a
+``presetn`` asserted in those cycles acts as ``presetn`` alone.
+
 Test modes
 ----------
 

@@ -53,7 +53,10 @@ module eec_regs (
   } access_state_t;
 
   // Crossing reset handshake
-  // core_request is set by rst_n and cleared once the clk side sees apb_hold.
+  // core_request is set by rst_n and held until the clk side sees apb_hold and core_reset_episode, the APB
+  // side's acknowledge, which presetn clears. A request cleared on apb_hold alone could end inside presetn and
+  // never reach STATUS. core_episode lasts from rst_n to the release of the clk end, and a presetn that clears
+  // the acknowledge in that time raises the request again.
   // apb_hold is set by presetn or by a seen core_request, and cleared once core_hold
   // is seen without core_request. core_hold follows the seen apb_hold.
   // The clk end of the crossing is held while core_request or core_hold is high, and
@@ -63,12 +66,16 @@ module eec_regs (
   // alone can replay an old write.
   // The APB end is released last, after the cleared acknowledge_toggle has crossed.
 
+  logic          presetn_last;
+  logic          core_request_sync_reset_n;
   logic          apb_hold;
   logic          core_request;
   logic          core_hold;
+  logic          core_episode;
   logic          core_request_seen;
   logic          core_hold_seen;
   logic          apb_hold_seen;
+  logic          core_reset_episode_seen;
   logic          core_reset_episode;
   logic          core_reset;
   logic          apb_end_held;
@@ -98,9 +105,17 @@ module eec_regs (
   logic [31:0]   read_data;
 
   // Reset handshake, APB side
+  // Clear the request synchronizer in the first cycle of presetn only, which gives it a known state, and let it
+  // sample through the rest, so that a rst_n inside a presetn of three or more cycles reads in STATUS at once.
+  always_ff @(posedge apb_clk) begin
+    presetn_last <= presetn;
+  end
+
+  assign core_request_sync_reset_n = presetn | !presetn_last;
+
   eec_sync u_core_request_sync (
     .clk   (apb_clk),
-    .rst_n (presetn),
+    .rst_n (core_request_sync_reset_n),
     .d     (core_request),
     .q     (core_request_seen)
   );
@@ -142,15 +157,30 @@ module eec_regs (
     .q     (apb_hold_seen)
   );
 
+  eec_sync u_core_reset_episode_sync (
+    .clk   (clk_top),
+    .rst_n (reset_first_n),
+    .d     (core_reset_episode),
+    .q     (core_reset_episode_seen)
+  );
+
   always_ff @(posedge clk_top) begin
     if (!reset_first_n) begin
       core_request <= 1'b1;
       core_hold <= 1'b0;
+      core_episode <= 1'b1;
     end else begin
-      if (apb_hold_seen) begin
+      // Test the keep first, so that an unknown core_episode before the first rst_n of a four-state simulation
+      // falls through to the clear on apb_hold.
+      if (core_episode && !core_reset_episode_seen) begin
+        core_request <= 1'b1;
+      end else if (apb_hold_seen) begin
         core_request <= 1'b0;
       end
       core_hold <= apb_hold_seen;
+      if (core_end_reset_n) begin
+        core_episode <= 1'b0;
+      end
     end
   end
 

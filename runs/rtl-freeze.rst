@@ -119,3 +119,28 @@ A first version took the advance from ``eq_valid`` in the same cycle, and the
 first start of run ``top-route-5`` (commit 419cb90) missed setup from that port
 into the offer by 43.7 ps at SS after the clock tree (-6,483.1 ps in all). The
 top's bench passed (15 of 15) on each version before its run.
+
+``eec_regs``, not yet through the flow. Reason: the four-state reset
+simulation (``make reset-sim``), which failed in 2 of its 4 runs. With
+``rst_n`` asserted and released inside ``presetn``, the clk side cleared its
+reset request as soon as it saw ``apb_hold``, which ``presetn`` sets, while
+``presetn`` held the APB side's synchronizer of that request in reset, so
+``STATUS.core_reset`` never rose and a ``COEF_C`` read in the first pclk
+cycle after ``presetn`` completed without ``pslverr``. The change:
+
+* the APB side's acknowledge (``core_reset_episode``) crosses back to the clk
+  side through a new ``eec_sync``, and the clk side keeps its request until
+  it has seen that acknowledge as well as ``apb_hold``;
+* a flag set by ``rst_n`` and cleared at the release of the clk end raises
+  the request again if ``presetn`` clears the acknowledge in that time;
+* the APB side's synchronizer of the request is cleared in the first cycle of
+  ``presetn`` only and samples through the rest, so that a ``rst_n`` inside a
+  ``presetn`` of three or more cycles shows in ``STATUS`` at once.
+
+The reset simulation passes in all four runs and gained a staggered-reset
+step in its two runs that start both resets. The bench gained a directed case
+with ``rst_n`` inside ``presetn`` at eight settings, down to a single cycle of
+each, in its ``reset_apb`` run. ``u_regs`` went from 718 to 731 cells, the
+top from 14,222 to 14,168 cells after synthesis. The top's bench passed (15 of
+15) with 28 of 30 mutants caught, 18 of 20 in control logic, before the
+change was committed. The routed top of run ``top-route-5`` predates it.

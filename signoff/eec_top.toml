@@ -47,8 +47,8 @@ reason = "scan flops are swapped and stitched after synthesis"
 # Reset handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.apb_hold", "u_regs.core_request", "u_regs.core_hold"]
-reason = "Each reset is carried into the other domain through an eec_sync, and neither end of the register crossing is released before the other side's flag has passed its synchronizer."
+from = ["u_regs.apb_hold", "u_regs.core_request", "u_regs.core_hold", "u_regs.core_reset_episode"]
+reason = "Each reset is carried into the other domain through an eec_sync and acknowledged back through another, and neither end of the register crossing is released before the other side's flag has passed its synchronizer."
 
 # Request and acknowledge toggles
 [[crossing]]

@@ -1229,6 +1229,117 @@ module eec_tb;
     apb_access(write, address, wdata, a, 1'b1);
   endtask
 
+  // Count the pclk edge at the given time from the rise of presetn, the first edge after it being 1
+  real presetn_rise_time = 0.0;
+
+  function automatic int edges_after_presetn(real edge_time);
+    return int'($floor((edge_time - presetn_rise_time) / PCLK_PERIOD + 1e-3)) + 1;
+  endfunction
+
+  // Assert and release rst_n inside presetn, then access in the first pclk cycle after presetn
+  // With status_first set, STATUS is read in the first cycle and COEF_C in the third, else COEF_C in the first.
+  // Accesses before the release are judged here, because the bench counts the release from rst_n alone.
+  task automatic rst_inside_presetn(int presetn_length, int rst_offset, int rst_length, bit status_first);
+    apb_t status;
+    apb_t first;
+    apb_t after;
+    real rst_assert_time;
+    real rst_release_time;
+    bit early;
+    int delivered;
+    string label;
+    label = $sformatf("rst_n for %0d clk cycles from pclk cycle %0d of a %0d-cycle presetn", rst_length,
+                      rst_offset + 1, presetn_length);
+    progress($sformatf("%s, %s in the first pclk cycle after", label, status_first ? "STATUS read" : "COEF_C read"));
+
+    // Move CTRL off its reset value while idle, so that the reads after the release show the reset
+    // The bench's model takes a CTRL write only when its access completes, so a step in between would differ.
+    traffic_on = 0;
+    wait_cycles(40);
+    apb_write(ADDR_CTRL, 32'h0030_3000);
+    traffic_on = 1;
+    wait_cycles(30);
+
+    // Overlap the resets
+    fork
+      begin
+        @(negedge pclk);
+        presetn = 1'b0;
+        psel = 1'b0;
+        penable = 1'b0;
+        repeat (presetn_length) @(negedge pclk);
+        presetn = 1'b1;
+        presetn_rise_time = $realtime;
+        if (status_first) begin
+          apb_access(1'b0, ADDR_STATUS, 32'h0, status, 1'b1, JUDGE_NONE);
+          apb_access(1'b0, ADDR_COEF_C, 32'h0, first, 1'b0, JUDGE_NONE);
+        end else
+          apb_access(1'b0, ADDR_COEF_C, 32'h0, first, 1'b1, JUDGE_NONE);
+        apb_idle();
+      end
+      begin
+        @(negedge pclk);
+        repeat (rst_offset) @(negedge pclk);
+        @(tick);
+        rst_n = 1'b0;
+        rst_assert_time = $realtime;
+        repeat (rst_length) @(tick);
+        rst_n = 1'b1;
+        rst_release_time = $realtime;
+      end
+    join
+    if (rst_release_time >= presetn_rise_time)
+      fail($sformatf("bench: rst_n rose %0.1f ns after presetn", rst_release_time - presetn_rise_time));
+
+    // Judge the accesses set up in the first and the third pclk cycle
+    early = presetn_length >= 3 && presetn_rise_time - rst_assert_time >= 2.0 * PCLK_PERIOD;
+    if (status_first) begin
+      if (edges_after_presetn(status.start_time) != 1 || edges_after_presetn(first.start_time) != 3)
+        fail($sformatf("bench: reads set up at pclk edges %0d and %0d after presetn, not 1 and 3",
+                       edges_after_presetn(status.start_time), edges_after_presetn(first.start_time)));
+      if (status.error || status.rdata[31:1] !== '0 || (early && status.rdata[0] !== 1'b1))
+        fail($sformatf("STATUS read in the first pclk cycle after %s gave pslverr=%b with 0x%08h, expected %s",
+                       label, status.error, status.rdata, early ? "core_reset 1" : "no error"));
+      if (!first.error || first.rdata !== 32'h0 || first.waits != 0)
+        fail($sformatf("COEF_C read in the third pclk cycle after %s gave pslverr=%b with 0x%08h after %0d wait states, expected an error at once with 0",
+                       label, first.error, first.rdata, first.waits));
+      else
+        progress($sformatf("STATUS reads %0d in the first pclk cycle, and COEF_C in the third completes with pslverr",
+                           status.rdata[0]));
+    end else begin
+      if (edges_after_presetn(first.start_time) != 1)
+        fail($sformatf("bench: COEF_C read set up at pclk edge %0d after presetn, not 1", edges_after_presetn(first.start_time)));
+      if (!first.error || first.rdata !== 32'h0 || first.waits > 12 || (early && first.waits != 0))
+        fail($sformatf("COEF_C read in the first pclk cycle after %s gave pslverr=%b with 0x%08h after %0d wait states, expected an error with 0%s",
+                       label, first.error, first.rdata, first.waits, early ? " at once" : ""));
+      else
+        progress($sformatf("COEF_C read in the first pclk cycle completes with pslverr after %0d wait states", first.waits));
+    end
+
+    // Read STATUS set up at the 15th pclk edge after presetn rises, which sees the state after 14 cycles
+    while (edges_after_presetn($realtime + PCLK_PERIOD / 2.0) < 15)
+      @(negedge pclk);
+    apb_access(1'b0, ADDR_STATUS, 32'h0, status, 1'b1, JUDGE_NONE);
+    apb_idle();
+    if (edges_after_presetn(status.start_time) != 15)
+      fail($sformatf("bench: STATUS read set up at pclk edge %0d after presetn, not 15", edges_after_presetn(status.start_time)));
+    if (status.error || status.rdata !== 32'h0)
+      fail($sformatf("STATUS reads 0x%08h at pclk edge 15 after presetn rose, so the crossing took more than 14 pclk cycles to release",
+                     status.rdata));
+
+    // Check that the register file and the traffic run as before
+    apb_access(1'b0, ADDR_COEF_C, 32'h0, after, 1'b0, JUDGE_STATE);
+    apb_idle();
+    if (after.error)
+      fail($sformatf("COEF_C read after the release of %s completed with pslverr", label));
+    read_coefficients();
+    delivered = words_delivered;
+    wait_cycles(40);
+    read_counters();
+    progress($sformatf("STATUS reads %0d at pclk edge 15, COEF_C after it gives pslverr=%b, %0d words delivered since",
+                       status.rdata[0], after.error, words_delivered - delivered));
+  endtask
+
   task automatic test_reset_apb();
     apb_t a;
     logic [31:0] first;
@@ -1332,6 +1443,18 @@ module eec_tb;
     else
       progress($sformatf("the access that rst_n met completed with pslverr after %0d wait states", a.waits));
     wait_core_up();
+
+    // Overlap the resets, each case with either access first
+    for (int form = 0; form < 2; form++) begin
+      rst_inside_presetn(6, 0, 1, form == 1);
+      rst_inside_presetn(6, 2, 1, form == 1);
+      rst_inside_presetn(6, 1, 10, form == 1);
+      rst_inside_presetn(6, 5, 1, form == 1);
+      rst_inside_presetn(10, 3, 30, form == 1);
+      rst_inside_presetn(3, 0, 1, form == 1);
+      rst_inside_presetn(2, 0, 4, form == 1);
+      rst_inside_presetn(1, 0, 1, form == 1);
+    end
 
     progress("presetn during a COEF_T read, CTRL read in the first pclk cycle after");
     @(negedge pclk);

@@ -227,6 +227,9 @@ module eec_reset_tb;
       judge("u_regs.core_request", dut.u_regs.core_request);
       judge("u_regs.core_hold", dut.u_regs.core_hold);
       judge("u_regs.apb_hold_seen", {dut.u_regs.u_apb_hold_sync.meta, dut.u_regs.u_apb_hold_sync.q});
+      judge("u_regs.core_episode", dut.u_regs.core_episode);
+      judge("u_regs.core_reset_episode_seen", {dut.u_regs.u_core_reset_episode_sync.meta,
+                                               dut.u_regs.u_core_reset_episode_sync.q});
       judge("u_regs.request_seen", {dut.u_regs.u_request_sync.meta, dut.u_regs.u_request_sync.q});
       judge("u_regs.service_stage", dut.u_regs.service_stage);
       judge("u_regs.acknowledge_toggle", dut.u_regs.acknowledge_toggle);
@@ -236,6 +239,7 @@ module eec_reset_tb;
   always @(negedge pclk) begin
     if (crossing_armed) begin
       judge("u_regs.apb_hold", dut.u_regs.apb_hold);
+      judge("u_regs.presetn_last", dut.u_regs.presetn_last);
       judge("u_regs.core_reset_episode", dut.u_regs.core_reset_episode);
       judge("u_regs.core_request_seen", {dut.u_regs.u_core_request_sync.meta, dut.u_regs.u_core_request_sync.q});
       judge("u_regs.core_hold_seen", {dut.u_regs.u_core_hold_sync.meta, dut.u_regs.u_core_hold_sync.q});
@@ -379,6 +383,104 @@ module eec_reset_tb;
       fail("no word was delivered after the reset");
   endtask
 
+  // Staggered resets
+  // A positive offset starts presetn that many pclk cycles after rst_n, a negative one starts rst_n after presetn.
+  // The access after both must fail while the crossing is still held for rst_n, and succeed once a late presetn
+  // meets a clk end that was released already.
+  int staggered_requesting = 0;
+  int staggered_acknowledged = 0;
+
+  task automatic reset_staggered(int offset, bit expect_error);
+    logic [31:0] value;
+    logic        error;
+    realtime     core_start;
+    realtime     core_end;
+    realtime     apb_end;
+    string       label;
+    string       request_state;
+    int          release_edges;
+    logic        status_first;
+    logic        status_third;
+    string       later;
+    if (offset >= 0)
+      label = $sformatf("presetn %0d pclk cycles after rst_n", offset);
+    else
+      label = $sformatf("rst_n %0d pclk cycles after presetn", -offset);
+    @(negedge pclk);
+    fork
+      begin
+        if (offset < 0)
+          repeat (-offset) @(negedge pclk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        core_start = $realtime;
+        repeat (core_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        core_end = $realtime;
+      end
+      begin
+        if (offset > 0)
+          repeat (offset) @(negedge pclk);
+        presetn = 1'b0;
+        if (dut.u_regs.core_request === 1'b1) begin
+          request_state = "requesting";
+          staggered_requesting++;
+        end else if (dut.u_regs.core_request === 1'b0 && dut.u_regs.core_episode === 1'b1) begin
+          request_state = "acknowledged";
+          staggered_acknowledged++;
+        end else if (dut.u_regs.core_request === 1'b0 && dut.u_regs.core_episode === 1'b0) begin
+          request_state = "released";
+        end else begin
+          request_state = $sformatf("unknown (%b %b)", dut.u_regs.core_request, dut.u_regs.core_episode);
+        end
+        repeat (apb_cycles) @(negedge pclk);
+        presetn = 1'b1;
+        apb_end = $realtime;
+      end
+    join
+
+    // Access at once, and count the pclk edges from the later reset to the release
+    // STATUS is sampled as a read set up at the first and the third edge would see it.
+    fork
+      begin
+        release_edges = 0;
+        do begin
+          @(posedge pclk);
+          release_edges++;
+          if (release_edges == 1)
+            status_first = dut.u_regs.core_reset;
+          if (release_edges == 3)
+            status_third = dut.u_regs.core_reset;
+        end while (!(dut.u_regs.core_reset === 1'b0 && dut.u_regs.apb_end_held === 1'b0) && release_edges < 40);
+      end
+      apb_access(1'b0, ADDR_COEF_C, '0, value, error, apb_end >= core_end);
+    join
+    if (apb_end >= core_end)
+      later = "presetn";
+    else
+      later = "rst_n";
+    $display("reset-sim: %s, clk end %s when presetn fell, %s rose last, pslverr %b, released after %0d pclk edges",
+             label, request_state, later, error, release_edges);
+    if (expect_error && error !== 1'b1)
+      fail($sformatf("a COEF_C read in the first pclk cycle after %s completed without pslverr", label));
+    if (expect_error && later == "presetn" && status_third !== 1'b1)
+      fail($sformatf("STATUS.core_reset reads %b in the third pclk cycle after %s", status_third, label));
+    if (expect_error && later == "presetn" && apb_cycles >= 3 && apb_end - core_start >= 2 * PCLK_PERIOD
+        && status_first !== 1'b1)
+      fail($sformatf("STATUS.core_reset reads %b in the first pclk cycle after %s, with rst_n %0.1f ns before",
+                     status_first, label, apb_end - core_start));
+    if (!expect_error && request_state != "released")
+      fail($sformatf("%s met a clk end %s, not released", label, request_state));
+    if (!expect_error && error !== 1'b0)
+      fail($sformatf("a COEF_C read in the first pclk cycle after %s failed, although the crossing was released", label));
+    if (release_edges > CROSSING_RELEASE)
+      fail($sformatf("the crossing took %0d pclk cycles to release after %s", release_edges, label));
+    wait_crossing();
+    apb_access(1'b0, ADDR_COEF_C, '0, value, error);
+    if (error !== 1'b0)
+      fail($sformatf("a COEF_C read after the release of %s failed", label));
+  endtask
+
   initial begin
     if (!$value$plusargs("order=%s", order))
       order = "both";
@@ -420,6 +522,16 @@ module eec_reset_tb;
     // Reset again in mid-traffic
     repeat (40) @(negedge clk);
     reset_under_test("reset in mid-traffic");
+
+    // Stagger the resets, up to presetn after the release
+    if (order == "both") begin
+      for (int offset = -2; offset <= 5; offset++)
+        reset_staggered(offset, 1'b1);
+      reset_staggered(8, 1'b0);
+      if (staggered_requesting == 0 || staggered_acknowledged == 0)
+        fail($sformatf("presetn met %0d requesting and %0d acknowledged clk ends, expected some of each",
+                       staggered_requesting, staggered_acknowledged));
+    end
     traffic_on = 0;
     repeat (30) @(negedge clk);
 
