@@ -365,7 +365,9 @@ west and east pockets, and at 5 um its horizontal layers overflowed in global
 route. Each pair's two notches and the channel between them form a pocket of
 about 105 x 42 um. Tile k's 16 scan chains hold about 260 flops each, and
 the top's 13 chains 297 or 298 (3,864 scan flops once the coefficient offer
-is registered), under the limit of 320.
+is registered), under the limit of 320. No top chain starts or ends on an
+APB register, which runs on ``pclk`` in the functional mode, or ends on a
+synchronizer's first stage.
 
 Clocking, reset and test
 ------------------------

@@ -68,7 +68,11 @@ Each check that the project writes was run once on a bad input and failed.
        after a reset that ``rst_n`` took part in; no item judged unknown, 707
        words delivered in the last run, on the frozen RTL
      - a run-time copy of ``eec_adapt.sv`` without the ``word_index`` reset:
-       both affected runs failed with 14 unknown items each, exit 2
+       both affected runs failed with 14 unknown items each, exit 2. After
+       the change to ``eec_regs`` (commit 93cd081) all four runs pass,
+       with a staggered-reset step added; the unchanged ``eec_regs`` then
+       fails that step, and so do run-time copies without the keep of the
+       request (14 and 12 failures) or without its re-raise (6 and 7)
    * - ``flat_sta.tcl`` (``make flat-sta``)
      - setup and hold of the whole hierarchy, func, shift and capture at SS
        and FF, no unconstrained endpoint
@@ -77,6 +81,16 @@ Each check that the project writes was run once on a bad input and failed.
        end); earlier, on tree-stage databases with estimated parasitics, too
      - a tile SPEF cut off at 15 MB: the parasitics join and ``read_spef``
        failed, and the session and the summary failed
+   * - ``capture_enable.tcl`` (``make capture-enable``, and in CI on the
+       placed top)
+     - the value that the capture mode's case analysis gives the SE pin of
+       every flop whose SI pin the capture constraints' false path names is
+       0, so that each flop samples D at every capture pulse
+     - PASS on the final top of run ``top-route-4`` (3,630 scan flops) and
+       the placed top of run ``top-route-5`` (3,864), commit d78cb92
+     - the capture constraints with ``scan_en`` held at 1 (3,630 flops with
+       SE at 1) or left free (SE unknown), and the final top with one SE pin
+       moved to ``rst_n`` (1 flop with SE unknown): each FAIL, exit 1
    * - ``check_targets.py`` (``make check-targets``)
      - tile latency, event window, tile utilization 58% within 2 points,
        channels, SLVT at each level, chains at each level

@@ -77,14 +77,6 @@ from = ["scan_in"]
 to = ["u_tile*.scan_in"]
 reason = "These ports reach only the scan inputs of the tiles' chain heads. scan_en is held at 0 in func and capture, since it changes only while clk is stopped, so every scan mux selects D and no register samples the chains' inputs. Shift times them against the phase clocks."
 
-# APB chain tail in func
-[[crossing]]
-scheme = "other"
-from = ["u_regs.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "A top chain that ends on an APB register (prdata[15] at present) drives its scan_out from pclk in func, where scan_out carries no function. The chains are unloaded only in shift, where test_mode puts the APB registers on the top's gated clk."
-
 # Unread APB inputs
 [[allow]]
 what = "unread_input"

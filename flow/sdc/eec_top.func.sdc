@@ -26,11 +26,6 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # The chains move data only in shift, where the phase clocks time the tester's drive and strobe (interface
 # description, Top ports). Setup from and to these ports is false here, and hold stays checked.
 set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks clk]
-# A chain head on an APB register makes a crossing from these ports to pclk, which needs a bound of its own.
-# Each scan_in port drives only the SI pin of its chain's head, which the scan mux ignores with scan_en at 0, so
-# the path carries no data here; two clk periods bound it, since its input delay already counts from the tree's
-# mean arrival (about 680 ps), past the one-period bound of the crossings below.
-set_max_delay 1777.6 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks pclk]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # APB on pclk

@@ -49,29 +49,34 @@ top_clock = block.findInst("u_top_clock_gate/u_icg").findITerm("GCLK").getNet()
 
 
 def clock_root(inst):
+    """Return how the flop's clock reaches the top's gate: 'clk', 'mux' through the APB clock mux, or None."""
     net = inst.findITerm("CLK").getNet()
+    through = "clk"
     for _ in range(8):
         if net == top_clock:
-            return True
+            return through
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
         if len(drivers) != 1:
-            return False
+            return None
         driver = drivers[0].getInst()
         master = driver.getMaster().getName()
         if master.startswith("ICG"):
             net = driver.findITerm("CLK").getNet()
         elif master.startswith("AO22"):
             net = driver.findITerm("B1").getNet()
+            through = "mux"
         else:
-            return False
-    return False
+            return None
+    return None
 
 
 flops = [inst for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
-strays = [inst.getName() for inst in flops if not clock_root(inst)]
+roots = {inst.getName(): clock_root(inst) for inst in flops}
+strays = [name for name, root in roots.items() if root is None]
 if strays:
     raise SystemExit(f"scan_stitch: {len(strays)} scan flops are not clocked from u_top_clock_gate, for example {strays[:3]}")
-print(f"scan_stitch: {len(flops)} scan flops, all on the top's gated clock")
+apb_flops = {name for name, root in roots.items() if root == "mux"}
+print(f"scan_stitch: {len(flops)} scan flops, all on the top's gated clock, {len(apb_flops)} through the APB clock mux")
 
 # Split the die into the pockets and the north strip
 tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -118,6 +123,26 @@ for index, group in enumerate(groups):
             group[-1], group[-2] = group[-2], group[-1]
             if SYNC_FIRST_STAGE.search(group[-1].getName()):
                 raise SystemExit("scan_stitch: the last chain ends on two synchronizer first stages")
+# Keep the APB registers off both ends of every chain
+# In func they run on pclk, so a chain head or tail there would make a crossing from a scan_in port or to a
+# scan_out port, each of which would need a bound of its own. Such a flop trades places with the nearest flop
+# of the chain that is neither an APB register nor a synchronizer's first stage.
+def settled(inst, tail):
+    return inst.getName() not in apb_flops and not (tail and SYNC_FIRST_STAGE.search(inst.getName()))
+
+
+for group in groups:
+    for end, order in ((0, range(1, len(group))), (len(group) - 1, range(len(group) - 2, -1, -1))):
+        if settled(group[end], end > 0):
+            continue
+        swap = next((other for other in order if settled(group[other], end > 0) and settled(group[other], False)), None)
+        if swap is None:
+            raise SystemExit("scan_stitch: a chain holds no flop to take the place of an APB register at its end")
+        group[end], group[swap] = group[swap], group[end]
+for group in groups:
+    if not settled(group[0], False) or not settled(group[-1], True):
+        raise SystemExit(f"scan_stitch: a chain still starts or ends on {group[0].getName()} or {group[-1].getName()}")
+
 longest = max(len(group) for group in groups)
 if longest > CHAIN_LIMIT:
     raise SystemExit(f"scan_stitch: a chain of {longest} flops exceeds the limit of {CHAIN_LIMIT}")
