@@ -222,6 +222,17 @@ clocks.
      - 298
      - 3,233.0 (top's own cells)
      - top-route-5.rst
+   * - top-route-5 sign-off
+     - top
+     - aa897eb
+     - full sign-off, workload variant, of the route before repair: fails
+     - -34.5 (shift)
+     -
+     - -171.9 (shift, SS)
+     -
+     - 319 router markers, 75,383 DRC, 4 shorts
+     - 3,233.0 (top's own cells)
+     - top-route-5.rst, Sign-off
    * - make ci
      - both
      - f1891f5

@@ -178,3 +178,90 @@ session, and no database of the repair rounds exists yet. The next session
 resumes at this round from the extracted database; the long incremental route
 is the first thing to look at, since the hold buffers crowd into the pockets
 where the route left its markers.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff`` ran in full on the routed and extracted database, before any
+repair round (``build/eec_top`` pointing at the route stage's database and
+its GDS), from a checkout of commit aa897eb, whose RTL is the run's, in the
+workload variant, after both variants of the tile had been signed off again
+at that commit (``SIGNOFF PASS`` each). The top run started while the tile's
+sign-off was still rewriting its report, so the top's power, IR and levels
+checks stopped on the missing file; they were run again alone in both
+variants (``--only power,ir,levels``) once the tile's runs had finished. A
+full shift variant was started beside them and stopped when the machine's
+free memory fell to 1.2 GB; its other checks read the same layout and timing
+as the workload variant's. Verdict: ``SIGNOFF FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-route-4 (b08cdbb)
+     - top-route-5 (aa897eb)
+   * - setup, worst at SS
+     - -196.9 ps (func)
+     - -7.7 ps (func), -34.5 ps (shift), -30.3 ps (capture)
+   * - hold, worst
+     - -119.3 ps at FF (func), -171.9 ps at SS (shift)
+     - -49.1 ps at FF (func), -171.9 ps at SS (shift)
+   * - port-register skew at SS
+     - 232.2 ps, 220 of 1,252 over 44.4 ps
+     - 46.1 ps, 4 of 1,252 over 44.4 ps
+   * - clock slew at TT
+     - 68.1 ps on 6 pins
+     - met
+   * - slew at SS
+     - 265 pins, worst 3.66 ns
+     - 1,144 pins, worst 2.74 ns
+   * - router markers
+     - 1,914
+     - 319
+   * - DRC
+     - 77,988 markers on 265 of 1,323 windows
+     - 75,383 markers in 5 rules on 265 of 1,323 windows, 75,308 of
+       them V6 spacing
+   * - LVS shorts
+     - 49
+     - 4
+   * - power and IR, workload
+     - 202.5 mW, VDD 1.62%, VSS 0.98%
+     - 202.0 mW, VDD 1.28%, VSS 1.07%
+   * - power and IR, shift run
+     - 41.9 mW, VDD 0.62%, VSS 0.45%
+     - 42.3 mW, VDD 0.57%, VSS 0.53%
+
+The passing checks: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, structure, grid, parasitics, corners, constrained, sdc, and (run
+alone) power, IR and levels. The setup misses are short paths of the repair
+rounds' kind; the shift hold into the tiles' chain heads is what the shift
+round was written for, and the functional round had met setup and left
+-16.1 ps of hold before its route was stopped. The 1,144 slew misses are on
+the registered offer's long wires to the pockets, which no stage has
+buffered since ``repair_design`` left the global route stage; the functional
+round runs it.
+
+Three checks fail for reasons of their own. ``rtl`` stops with an error:
+nothing behind the ``[[retimed]]`` entries changed in its random runs. Bit 187
+of every coefficient set is a constant 1, which synthesis ties high, and the
+pockets' ``coef_energy[15]`` that it feeds never changes, so a retimed entry
+cannot serve a constant; the RTL's registers have to drop the constant bits.
+``crossings`` and ``exceptions`` each fail on an entry written for a chain
+that starts or ends on an APB register (a crossing entry for the tail and a
+bound from ``scan_in`` to ``pclk`` for the head). This run's stitch happened
+to put none there, so both matched nothing. The stitch now keeps APB
+registers off the ends of every chain (commit 2fbf80c), and both entries are
+removed.
+
+The placement and macro checks still take the tiles' notches for overlaps
+(484,603 overlaps, padding on the eight tiles), as on run ``top-route-4``.
+
+Of the 75,383 DRC markers, 75,308 are V6 spacings and 26 are M9 widths over
+2 um, against 21 rules and 77,988 markers on run ``top-route-4``, whose rule
+list was not kept. Both sit at or above the top signal layer, where the grid's
+M7 straps meet the route, and the first V6 markers lie in the west pockets;
+they were not looked into further within the session. ``runs/signoff.csv`` holds this
+run's workload-variant figures without power, whose check stopped on the
+tile's report there; the shift variant's rows are still those of run
+``top-route-4``.
