@@ -249,8 +249,12 @@ Faults found in implementation
      - The offer is a register in ``eec_adapt``. The pockets load it only while
        ``epoch_start`` is high, so while an epoch's last word is awaited it
        already holds the next epoch's set, and it follows from registers
-       alone. Open until a routed run confirms it.
-     - bench (15 of 15 on the new RTL); run ``top-route-5``
+       alone. On the routed top of run ``top-route-5`` sign-off read -7.7 ps
+       of setup at SS in func, on other paths, against -196.9 ps. The offer's
+       long wires to the pockets still carry 1,144 slew misses, which the
+       functional repair round buffers.
+     - bench (15 of 15 on the new RTL, and a check at the ports of the set in
+       force at each epoch); sign-off of run ``top-route-5``
    * - I7
      - The top's flow timed the functional mode only. Sign-off of run
        ``top-route-4`` found misses in shift that no stage had seen: hold
@@ -263,7 +267,10 @@ Faults found in implementation
        func and shift, each in a session of its own (``flow/top/hold.tcl``).
        On run ``top-route-4``'s database the functional round took setup from
        -196.9 to -64.6 ps at SS and hold from -74.1 to +2.2 ps at FF before its
-       route. Open until a routed run confirms both rounds.
+       route. Open: on run ``top-route-5`` the functional round met setup
+       (+8.8 ps at SS) and left -16.1 ps of hold, and its incremental global
+       route of 2,375 nets ran 35 minutes without ending and was stopped, so
+       neither round has yet been routed.
      - run ``top-route-5``
    * - I8
      - The lane registers of the pockets are port registers, which sign-off
@@ -274,9 +281,9 @@ Faults found in implementation
      - serious
      - Open. The leaf of run ``top-route-4`` that lay 232 ps late was fed
        through three long-wire buffers from 300 um away. In run
-       ``top-route-5`` the port registers lay within 44.5 ps of the mean on
-       the extracted wires, apart from the ten registers on the root clock,
-       which the tree builder delayed 45 ps to the stagger gates. The
+       ``top-route-5`` sign-off read 46.1 ps, with only 4 port registers over
+       the limit, all on the root clock, whose ten registers the tree builder
+       delayed about 45 ps to the stagger gates. The
        functional repair round now removes delay buffers in front of those
        and resizes the leaf drivers nearest the limit, judging each change on
        every port register; it has not yet run through a route.
