@@ -233,6 +233,17 @@ clocks.
      - 319 router markers, 75,383 DRC, 4 shorts
      - 3,233.0 (top's own cells)
      - top-route-5.rst, Sign-off
+   * - top-route-6
+     - top
+     - 2fbf80c
+     - clock tree with repair; stopped in its global route with the session
+     - +18.1 (after the tree)
+     - 0
+     - +1.2
+     -
+     -
+     -
+     - top-route-6.rst
    * - make ci
      - both
      - f1891f5
