@@ -105,12 +105,29 @@ module eec_adapt #(
   // Reset accumulators: C = 0, T = -32, 0, 32
   localparam logic [SET_BITS-1:0] RESET_SET = coefficient_set(8'sd0, {8'sd32, 8'sd0, -8'sd32}, '0, 15'd0);
 
+  // Wire the fixed field of a set, and hold the rest
+  // Qtrunc of the single-symbol pattern has no square term and no neighbour term, so it is 32 for every C and
+  // every set carries it in bits 191:182. A register there would hold a constant that synthesis ties off, and
+  // its power-up value would differ from the tie's.
+  localparam int FIXED_LOW = 182;
+  localparam int FIXED_BITS = 10;
+  localparam int HELD_BITS = SET_BITS - FIXED_BITS;
+
+  function automatic logic [HELD_BITS-1:0] held_part(input logic [SET_BITS-1:0] set);
+    return {set[SET_BITS-1:FIXED_LOW+FIXED_BITS], set[FIXED_LOW-1:0]};
+  endfunction
+
+  function automatic logic [SET_BITS-1:0] whole_set(input logic [HELD_BITS-1:0] held);
+    return {held[HELD_BITS-1:FIXED_LOW], RESET_SET[FIXED_LOW+:FIXED_BITS], held[FIXED_LOW-1:0]};
+  endfunction
+
   logic                    accept;
   logic [3:0]              word_index;
   logic [1:0]              next_epoch;
   logic                    next_epoch_odd;
   logic                    apply_set;
   logic [SET_BITS-1:0]     broadcast;
+  logic [HELD_BITS-1:0]    broadcast_held;
   logic [SET_BITS-1:0]     broadcast_stay;
   logic [SET_BITS-1:0]     broadcast_move;
   logic [SET_BITS-1:0]     broadcast_d;
@@ -189,8 +206,10 @@ module eec_adapt #(
   );
 
   always_ff @(posedge clk_broadcast) begin
-    broadcast <= broadcast_d;
+    broadcast_held <= held_part(broadcast_d);
   end
+
+  assign broadcast = whole_set(broadcast_held);
 
   assign set_c = broadcast[7:0];
   assign set_slice = broadcast[31:8];
@@ -341,14 +360,14 @@ module eec_adapt #(
       .gated_clk   (clk_slot[index])
     );
 
-    logic [SET_BITS-1:0] held_set;
+    logic [HELD_BITS-1:0] held_set;
 
     always_ff @(posedge clk_slot[index]) begin
-      held_set <= derived_set;
+      held_set <= held_part(derived_set);
     end
 
-    assign slot[index] = held_set;
-    assign slot_d[index] = derive_stage[1] && write_slot == 1'(index) ? derived_set : held_set;
+    assign slot[index] = whole_set(held_set);
+    assign slot_d[index] = derive_stage[1] && write_slot == 1'(index) ? derived_set : slot[index];
   end
 
   // Check that each set is derived before its epoch starts and is not overwritten unused

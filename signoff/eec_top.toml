@@ -82,8 +82,3 @@ reason = "These ports reach only the scan inputs of the tiles' chain heads. scan
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
 reason = "Registers are word aligned, so address bits 1:0 are ignored, and no register has a writable field above bit 23, so write data bits 31:24 are never stored (interface description, Register file)."
-
-# Registers that synthesis removes
-[[retimed]]
-registers = ["u_adapt.square[0]", "u_adapt.g_slot[0].held_set[187]", "u_adapt.g_slot[1].held_set[187]", "u_adapt.broadcast[187]"]
-reason = "Qtrunc of the single-symbol pattern is 32 for every C, so bit 187 of every coefficient set is a constant 1. Synthesis ties it high in both slots and in the registered offer, and each pocket's coef_energy[15] loads the tie. square[0] is the lowest bit of C and square[1] is always 0, so with pattern weights of at most 3 square[0] never reaches bits 18:9 of an energy, and synthesis removes it as unloaded."

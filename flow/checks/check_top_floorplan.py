@@ -405,7 +405,7 @@ if grid:
     check(die.dx() - spans["x"] <= 2 * pitch and die.dy() - spans["y"] <= 2 * pitch,
           f"the pads span {um(spans['x']):.0f} x {um(spans['y']):.0f} um of a {um(die.dx()):.0f} x {um(die.dy()):.0f} um die")
     rows = len({r for _, r in grid})
-    print(f"check_top_floorplan: {len(pads)} pads, {len(grid) // max(rows, 1)} columns by {rows} rows on M9")
+    print(f"check_top_floorplan: {len(grid)} pads of {len(pads)} strap pins, {len(grid) // max(rows, 1)} columns by {rows} rows on M9")
 for name, box in pads:
     covered = sorted((max(strap.yMin(), box.yMin()), min(strap.yMax(), box.yMax()))
                      for net, strap in supply_layers.get(POWER_LAYERS[-1], [])

@@ -210,11 +210,20 @@ proc report_slack {label} {
 }
 report_slack "tree"
 
+# Repair slew and capacitance with a margin for the extracted wires
+# Run top-route-5 read 1,326 slew misses at SS on its extracted wires, most on the scan enable's tree and on
+# the pockets' lane registers, which the placement stage had repaired on its estimate.
+repair_design -slew_margin 20 -cap_margin 20
+
 # Repair setup, then hold with a margin for the extracted wires
 # The buffer allowance is high, because the equalizer lanes' port registers sit about 600 ps down the tree,
-# and the 5% derates alone then take about 60 ps from a zero minimum input delay, on 784 lanes.
+# and the 5% derates alone then take about 60 ps from a zero minimum input delay, on 784 lanes. In run
+# top-route-5 hold at FF read +1.2 ps here and -49.1 ps on the extracted wires (u_dist01 into u_adapt's scan
+# inputs, whose leaf clock nets came out 33 ps later than estimated), and the repair after the route took
+# more new nets than the incremental global route finished. The margin takes most of that repair here, where
+# the route is still to come.
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 30 -max_buffer_percent 40
 
 # Legalize and connect the new cells to the grid
 detailed_placement

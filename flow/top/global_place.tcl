@@ -11,6 +11,14 @@ set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Give each constant input its own tie cell
+# Synthesis leaves one tie cell a module, buffered onto the module's ports: in run top-route-5 the coefficient
+# offer's constant bits ran from one TIELO in u_adapt through a BUFx2 each to the four pockets, and read up to
+# 2.7 ns of slew there. Synthesis's buffers go, and each load gets a tie beside it.
+remove_buffers
+repair_tie_fanout -separation 1 $tie_low_cell/L
+repair_tie_fanout -separation 1 $tie_high_cell/H
+
 # Place the cells, pocket and strip logic inside their fences
 global_placement -density $::env(TOP_PLACE_DENSITY)
 puts "global_place: global placement done"

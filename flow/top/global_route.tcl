@@ -5,7 +5,7 @@ set ::env(CORNERS) "slow fast"
 source [file dirname [info script]]/../common/read_liberty.tcl
 read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
 read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
-read_db $::env(TOP_BUILD)/5_cts.odb
+read_db $::env(TOP_BUILD)/5_0_shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 source [file dirname [info script]]/flow_modes.tcl
@@ -82,6 +82,7 @@ estimate_parasitics -global_routing
 report_slack "routed"
 
 # Repair on the routed wires and route the changes
+# The hold margin is half the tree stage's, since the routed guides leave less of the extraction unseen.
 # The changed nets are routed again with the same ranking, which the first repair's route went without: its
 # context lanes then crossed the south margin over the tiles, on 400 um of wire for 60 um.
 # repair_design is left to the repair on the extracted wires after the detailed route: here it stopped the router
@@ -90,7 +91,7 @@ report_slack "routed"
 # repaired the long wires already.
 global_route -start_incremental
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 6 -max_buffer_percent 40
+repair_timing -hold -hold_margin 15 -max_buffer_percent 40
 detailed_placement
 set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
 if {[catch {check_placement -verbose -report_file $reports/grt_place_check.json}]} {

@@ -40,18 +40,33 @@ puts "pdn: M7 straps $m7_width um wide every $m7_pitch um"
 # M8 allows 2 um at most, so pairs of that width repeat every 6 um, and M8 carries nothing else.
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
 
-# Run an M9 pair under every bump column
-# Both straps fit inside the pad footprint, and each pad lands on the strap of its own net. The offset
-# gives the centre line of the first VDD strap.
-set m9_width 7.0
-set m9_spacing 2.0
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_x0 - ($m9_width + $m9_spacing) / 2.0}] -starts_with POWER -extend_to_boundary
+# Run six M9 straps under every bump column, three of each net
+# M9 allows 2 um at most, and a strap with an edge of 1 um or more needs 1 um to its neighbour, so each net's
+# share of the pad is three straps of 1.6 um, and the six stand 1 um apart, centred on the column: 14.6 um
+# inside the 16 um pad footprint. Each pad lands on the three straps of its own net. One stripe definition
+# gives all six, since pdngen dropped every other strap of six separate definitions on one layer.
+set m9_width 1.6
+set m9_gap 1.0
+set m9_count 3
+set m9_step [expr {$m9_width + $m9_gap}]
+set m9_span [expr {2 * $m9_count * $m9_width + (2 * $m9_count - 1) * $m9_gap}]
+proc m9_strap_left {x net index} {
+  global m9_step m9_span m9_count
+  set slot [expr {$net eq "VDD" ? $index : $m9_count + $index}]
+  return [expr {$x - $m9_span / 2.0 + $slot * $m9_step}]
+}
+# The offset gives the centre line of the first VDD strap.
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_gap -pitch $bump_pitch \
+  -offset [expr {[m9_strap_left $bump_x0 VDD 0] + $m9_width / 2.0}] \
+  -nets [concat [lrepeat $m9_count VDD] [lrepeat $m9_count VSS]] -extend_to_boundary
+puts [format "pdn: M9 groups of %d straps %.1f um wide, %.1f um apart, every %.1f um" $m9_count $m9_width $m9_gap \
+  $bump_pitch]
 
 # Connect the layers
-# The cut pitches keep the V8 arrays on the deck's spacing, which pdngen's own arrays break.
+# The cut pitches keep the V6 and V8 arrays on the deck's spacing, which pdngen's own arrays break: run
+# top-route-5 read 75,308 V6 spacings in the pockets' stacks from M2 to M7.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -77,14 +92,12 @@ for {set column 0} {$column < $bump_columns} {incr column} {
     set name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$bump_x0 + $column * $bump_pitch}]
     set y [expr {$bump_y0 + $row * $bump_pitch}]
-    if {$name eq "VDD"} {
-      set x1 [expr {$x - $m9_spacing / 2.0 - $m9_width}]
-    } else {
-      set x1 [expr {$x + $m9_spacing / 2.0}]
-    }
     set pin [odb::dbBPin_create [$block findBTerm $name]]
-    odb::dbBox_create $pin $m9 [expr {round($x1 * $dbu)}] [expr {round(($y - $pad_size / 2.0) * $dbu)}] \
-      [expr {round(($x1 + $m9_width) * $dbu)}] [expr {round(($y + $pad_size / 2.0) * $dbu)}]
+    for {set index 0} {$index < $m9_count} {incr index} {
+      set x1 [m9_strap_left $x $name $index]
+      odb::dbBox_create $pin $m9 [expr {round($x1 * $dbu)}] [expr {round(($y - $pad_size / 2.0) * $dbu)}] \
+        [expr {round(($x1 + $m9_width) * $dbu)}] [expr {round(($y + $pad_size / 2.0) * $dbu)}]
+    }
     $pin setPlacementStatus FIRM
     incr pads
   }

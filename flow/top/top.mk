@@ -184,6 +184,15 @@ $(TOP)/stamps/cts.md5: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/flow_modes.t
 $(TOP)/5_cts.odb: $(TOP)/stamps/cts.md5
 	$(call top_stage,5_cts,$(TOP_OPENROAD) flow/top/cts.tcl)
 
+# Setup and hold repair of the shift mode on the built tree, so that the route takes its new cells
+$(TOP)/stamps/cts_shift.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/cts_shift.md5: $(TOP)/5_cts.odb flow/top/cts_shift.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc \
+    $(COMMON) FORCE
+	$(checksum)
+
+$(TOP)/5_0_shift.odb: $(TOP)/stamps/cts_shift.md5
+	$(call top_stage,5_0_shift,$(TOP_OPENROAD) flow/top/cts_shift.tcl)
+
 # Global route with repair on the routed guides
 # The platform's 0.25 on every routing layer leaves room for the detailed router beside the straps.
 TOP_LAYER_ADJUSTMENT ?= 0.25
@@ -191,7 +200,7 @@ export TOP_LAYER_ADJUSTMENT
 
 $(TOP)/stamps/grt.md5: private SETTINGS = TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/grt.md5: $(TOP)/5_cts.odb flow/top/global_route.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/grt.md5: $(TOP)/5_0_shift.odb flow/top/global_route.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.md5
