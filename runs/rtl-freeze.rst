@@ -144,3 +144,19 @@ each, in its ``reset_apb`` run. ``u_regs`` went from 718 to 731 cells, the
 top from 14,222 to 14,168 cells after synthesis. The top's bench passed (15 of
 15) with 28 of 30 mutants caught, 18 of 20 in control logic, before the
 change was committed. The routed top of run ``top-route-5`` predates it.
+
+``eec_adapt``, commit d13b85f. Reason: the ``rtl`` check of the sign-off of
+run ``top-route-5``, which stopped with an error. Bits 191:182 of every
+coefficient set hold Qtrunc of the single-symbol pattern, which has no square
+term and no neighbour term and is 32 for every C. Synthesis tied the
+registers of that field off in both slots and in the registered offer, so the
+check, which starts the RTL's registers at random values, saw each pocket's
+``coef_energy[15]`` load a different bit from the RTL than from the netlist;
+a ``[[retimed]]`` entry cannot serve a constant, since nothing behind it ever
+changes. The change holds the other 242 bits of a set in the slots and the
+offer and wires the fixed field from the reset set's constant, and the
+``[[retimed]]`` entries are removed. The function is unchanged: the top's
+bench passed (11 of 11 runs) on the change, after a first version of it that
+left one slot's read-back at the narrower width failed every run. Synthesis
+gives 14,122 cells (14,168 before) and the same 3,878 flops, since it had
+already tied the field's registers off.

@@ -1628,8 +1628,23 @@ module eec_tb;
     scan_en = 1'b1;
     #(PCLK_PERIOD);
     clk_pulses(8 * CHAIN_LENGTH);
-    $display("FIGURE shift_end_ns %0.3f", $realtime);
     check_phase("after the unload", 1'b1);
+
+    // A second pattern keeps the tiles' shift clock the prevailing one over the whole run, since the tile's
+    // shift power is timed at that clock's period and the functional traffic around the test sequence has
+    // as many clk cycles as one pattern's load and unload
+    progress("capture of the second pattern, two pulses");
+    scan_en = 1'b0;
+    #(PCLK_PERIOD);
+    clk_pulses(2);
+    check_phase("after the second capture", 1'b1);
+
+    progress("unload of the second pattern");
+    scan_en = 1'b1;
+    #(PCLK_PERIOD);
+    clk_pulses(8 * CHAIN_LENGTH);
+    $display("FIGURE shift_end_ns %0.3f", $realtime);
+    check_phase("after the second unload", 1'b1);
 
     progress("load broken off after 5 pulses, then capture, then 3 more shift pulses");
     clk_pulses(5);
