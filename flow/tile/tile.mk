@@ -147,6 +147,10 @@ $(TILE)/5_1_grt.odb: $(TILE)/stamps/grt.md5
 # Detailed route and antenna repair
 route-tile: $(TILE)/5_2_route.odb
 
+# The route runs on twelve threads, the other stages on six.
+export TILE_ROUTE_THREADS := 12
+
+$(TILE)/stamps/route.md5: private SETTINGS = TILE_ROUTE_THREADS=$(TILE_ROUTE_THREADS)
 $(TILE)/stamps/route.md5: $(TILE)/5_1_grt.odb flow/tile/detail_route.tcl $(COMMON) FORCE
 	$(checksum)
 
