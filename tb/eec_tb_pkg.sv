@@ -658,6 +658,8 @@ package eec_tb_pkg;
   localparam int EV_CROSSING = 8;
   localparam int EV_SWEEP = 9;
   localparam int EV_PUSH = 10;
+  localparam int EV_ODD_LOSES = 11;
+  localparam int EV_VOTES = 12;
 
   // Words of random symbols with noise, or with constructed decisions and errors
   class word_builder;
@@ -682,6 +684,10 @@ package eec_tb_pkg;
     int sweep_size;
     int sweep_tail;
     bit sweep_hand;
+    bit sweep_boundary = 0;
+    int sweep_target;
+    int truth_levels = 4;
+    int odd_start;
 
     function new(report log);
       this.log = log;
@@ -713,7 +719,7 @@ package eec_tb_pkg;
       for (int k = 0; k < TILES; k++) begin
         parity = 0;
         for (int i = 0; i < NEW_SAMPLES; i++) begin
-          truth[14 * k + i] = $urandom_range(3);
+          truth[14 * k + i] = $urandom_range(truth_levels - 1);
           parity ^= truth[14 * k + i] & 1;
         end
         truth[14 * k + 13] ^= parity;
@@ -799,12 +805,34 @@ package eec_tb_pkg;
           error_value[b + length] = -sweep_sign * PATTERN_TAP[sweep_pattern][length - 1] * sweep_tail;
       end
       counts = '{8, 8, PATTERN_ODD[sweep_pattern] ? 8 : 0, PATTERN_ODD[sweep_pattern] ? 0 : 8};
+      if (sweep_boundary && sweep_target <= 0)
+        counts = '{8, 0, 0, 0};
       for (int i = 0; i < WORD_SAMPLES; i++)
-        want[2 * i +: 2] = gray(truth[i]);
+        want[2 * i +: 2] = gray(sweep_boundary && sweep_target <= 0 ? tentative[i] : truth[i]);
       label = $sformatf("pattern %0d, sign %0d, at position %0d of every tile, C=%0d", sweep_pattern, sweep_sign,
                         sweep_start, c);
       want_known = sweep_hand;
       return synthesize(c);
+    endfunction
+
+    // Metric of the swept event, from its constructed errors
+    function int sweep_metric(coef_set_t set);
+      int e [23];
+      int length;
+      int corr;
+      int f;
+      length = PATTERN_LENGTH[sweep_pattern];
+      e = '{default: 0};
+      for (int j = 0; j < length; j++)
+        e[sweep_start + j] = sweep_sign * PATTERN_TAP[sweep_pattern][j] * sweep_size;
+      if (sweep_start + length <= 21)
+        e[sweep_start + length] = -sweep_sign * PATTERN_TAP[sweep_pattern][length - 1] * sweep_tail;
+      corr = 0;
+      for (int j = 0; j < length; j++) begin
+        f = sweep_start + j < 21 ? e[sweep_start + j] - rnd7(set.c * e[sweep_start + j + 1]) : e[21];
+        corr += PATTERN_TAP[sweep_pattern][j] * f;
+      end
+      return 2 * sweep_sign * corr - (sweep_start + length - 1 == 21 ? set.q_trunc[sweep_pattern] : set.q_full[sweep_pattern]);
     endfunction
 
     // Let every single event tie at -Q in every tile, except a small error at position q that breaks the tie
@@ -843,6 +871,10 @@ package eec_tb_pkg;
     function logic [783:0] directed_word(int kind, int k, int arg, int c);
       int b;
       int expected [112];
+      int block;
+      int pair;
+      int other;
+      int same;
       if (kind == EV_SWEEP)
         return sweep_word(c);
       if (kind == EV_PUSH)
@@ -875,6 +907,12 @@ package eec_tb_pkg;
             truth[q] = 1;
           repair_parity(k, b + 10);
           repair_parity(k + 1, b + 17);
+        end
+        EV_ODD_LOSES: begin
+          truth[b + arg - 8] = 2;
+          truth[b + arg - 7] = 0;
+          truth[b + arg - 6] = 1;
+          repair_parity(k, arg < 19 ? b + 13 : b);
         end
         default: ;
       endcase
@@ -930,6 +968,32 @@ package eec_tb_pkg;
           error_value[b + 15] = 10;
           label = $sformatf("event across tiles %0d and %0d at positions 20, 21 and 8, C=%0d", k, k + 1, c);
         end
+        EV_ODD_LOSES: begin
+          tentative[b + arg - 8] = 1;
+          tentative[b + arg - 7] = 1;
+          error_value[b + arg - 8] = 44;
+          error_value[b + arg - 7] = -13;
+          error_value[b + arg - 6] = 22;
+          odd_start = arg;
+          counts = '{8, 1, 0, 1};
+          label = $sformatf("passing parity where an odd event outscores the even winner at position %0d of tile %0d, C=%0d",
+                            arg, k, c);
+        end
+        EV_VOTES: begin
+          // One pair of equal signs and one of opposite signs in every block, apart from each other
+          same = arg[0] ? -6 : 6;
+          for (int t = 0; t < TILES; t++) begin
+            block = (arg >> 1) * TILES + t;
+            pair = 10 + block % 11;
+            other = pair <= 16 ? 20 : 10;
+            error_value[14 * t + pair - 9] = same;
+            error_value[14 * t + pair - 8] = same;
+            error_value[14 * t + other - 9] = 6;
+            error_value[14 * t + other - 8] = -6;
+          end
+          counts = '{8, 0, 0, 0};
+          label = $sformatf("correlation votes that cancel in every block, pairs of %0d, word %0d, C=%0d", same, arg >> 1, c);
+        end
         default: begin
           counts = '{8, 0, 0, 0};
           label = $sformatf("clean word, C=%0d", c);
@@ -960,6 +1024,13 @@ package eec_tb_pkg;
     // Check that the model sees the block as constructed and that the case shows what it is meant to
     function void check_directed(tile_model r, int kind, int k, coef_set_t set);
       int best;
+      if (kind == EV_SWEEP && sweep_boundary) begin
+        if (!(r.found && r.win_s == sweep_start && r.win_k == 2 * sweep_pattern + int'(sweep_sign < 0)
+              && r.win_m == sweep_target && r.flipped == (sweep_target > 0)))
+          log.fail($sformatf("bench: %s has winner k=%0d at position %0d with metric %0d, flipped=%0b", label, r.win_k,
+                             r.win_s, r.win_m, r.flipped));
+        return;
+      end
       if (kind == EV_SWEEP || kind == EV_PUSH)
         return;
       for (int p = 8; p < 22; p++)
@@ -1000,6 +1071,15 @@ package eec_tb_pkg;
                                  r.win_s, r.win_m, r.flipped));
         EV_TIE:
           log.progress($sformatf("winner k=%0d at position %0d with metric %0d", r.win_k, r.win_s, r.win_m));
+        EV_ODD_LOSES: begin
+          best = -100000;
+          for (int c = 0; c < CANDIDATES; c++)
+            if (r.exists[odd_start][c] && PATTERN_ODD[c >> 1] && r.metric[odd_start][c] > best)
+              best = r.metric[odd_start][c];
+          if (!(r.flipped && r.win_s == odd_start && r.win_k == 4 && best > r.win_m))
+            log.fail($sformatf("bench: best odd event at position %0d scores %0d against the winner k=%0d at %0d with %0d",
+                               odd_start, best, r.win_k, r.win_s, r.win_m));
+        end
         default: ;
       endcase
     endfunction
