@@ -32,7 +32,7 @@
     "data": ["tests/cases/golden_mid.hex", "tests/cases/golden_reset.hex"],
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=low", "+test=mid", "+test=gaps", "+test=events", "+test=adapt",
-                 "+test=reset_core", "+test=reset_apb", "+test=apb", "+test=shift", "+test=golden"]
+                 "+test=reset_core", "+test=reset_apb", "+test=apb", "+test=shift", "+test=golden", "+test=limits"]
   },
   "spec": "doc/specification.rst",
   "model": "model/eec_model.py",

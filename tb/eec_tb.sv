@@ -262,6 +262,11 @@ module eec_tb;
       entry.counts = '{8, result.flips, result.parity_fails, result.even_flips};
       if (directed) begin
         builder.check_directed(model.tile[directed_tile[0]], directed_kind[0], directed_tile[0], model.set_for(entry.index));
+        if (directed_kind[0] == EV_VOTES)
+          for (int k = 0; k < TILES; k++)
+            if (model.tile[k].vote[0] != 0)
+              fail($sformatf("bench: tile %0d of word %0d has a correlation vote of %0d", k, entry.index,
+                             model.tile[k].vote[0]));
         void'(directed_kind.pop_front());
         void'(directed_tile.pop_front());
         void'(directed_arg.pop_front());
@@ -694,6 +699,19 @@ module eec_tb;
     progress($sformatf("C=%0d in force from word %0d", c, model.word_index));
   endtask
 
+  // Write C and T while idle and frozen, then send clean words until the set that holds them is in force
+  task automatic set_coefficients(int c, logic [23:0] t);
+    int t_value [3];
+    for (int j = 0; j < 3; j++)
+      t_value[j] = int'($signed(t[8 * j +: 8]));
+    apb_write(ADDR_COEF_C, 32'(c & 8'hFF));
+    apb_write(ADDR_COEF_T, {8'h00, t});
+    while (model.set_for(model.word_index).c != c || model.set_for(model.word_index).t != t_value)
+      send_directed(EV_CLEAN, 0);
+    progress($sformatf("C=%0d and T of %0d, %0d and %0d in force from word %0d", c, t_value[0], t_value[1], t_value[2],
+                       model.word_index));
+  endtask
+
   // Resets
   task automatic pulse_rst(int length);
     @(tick);
@@ -997,6 +1015,115 @@ module eec_tb;
       fail("bench: the clips of C and of the thresholds were not all reached");
 
     test_schedule();
+  endtask
+
+  // Sweep an event with its error and tail chosen so that its metric is exactly the target
+  task automatic send_metric_sweep(int pattern, int target);
+    coef_set_t set;
+    bit found;
+    set = model.set_for(model.word_index);
+    builder.sweep_pattern = pattern;
+    builder.sweep_hand = 1;
+    builder.sweep_boundary = 1;
+    builder.sweep_target = target;
+    for (int sign = -1; sign <= 1; sign += 2)
+      for (int start = 8; start + PATTERN_LENGTH[pattern] <= 22; start++) begin
+        builder.sweep_sign = sign;
+        builder.sweep_start = start;
+        found = 0;
+        for (int size = 8; size <= 16 && !found; size++)
+          for (int tail = -14; tail <= 14 && !found; tail++) begin
+            builder.sweep_size = size;
+            builder.sweep_tail = tail;
+            found = builder.sweep_metric(set) == target;
+          end
+        if (found)
+          send_directed(EV_SWEEP, 0);
+        else
+          progress($sformatf("no error and tail give pattern %0d, sign %0d at position %0d a metric of %0d", pattern,
+                             sign, start, target));
+      end
+    builder.sweep_boundary = 0;
+  endtask
+
+  // Put y[0] of tile 0 on either side of each threshold, ahead of a context that carries its decision on
+  // Every later sample is whitened to the middle of Tj - cL(j+1) and Tj - cL(j), so each tentative decision
+  // repeats the one before it, up to position 8 and beyond.
+  task automatic send_first_decisions();
+    coef_set_t set;
+    logic [783:0] context_word;
+    logic [783:0] chain_word;
+    int white;
+    int y;
+    set = model.set_for(model.word_index);
+    for (int j = 0; j < 3; j++)
+      for (int side = 0; side < 2; side++) begin
+        white = set.t[j] - (set.level_c[j] + set.level_c[j + 1]) / 2;
+        context_word = builder.directed_word(EV_CLEAN, 0, 0, set.c);
+        y = set.t[j] - 1 + side;
+        for (int i = 104; i < WORD_SAMPLES + WORD_SAMPLES; i++) begin
+          if (i > 104)
+            y = white + rnd7(set.c * y);
+          if (y < -64 || y > 63)
+            fail($sformatf("bench: context value %0d for T%0d is out of range", y, j));
+          if (i < WORD_SAMPLES)
+            context_word[7 * i +: 7] = 7'(y);
+          else
+            chain_word[7 * (i - WORD_SAMPLES) +: 7] = 7'(y);
+        end
+        replay_words.push_back(context_word);
+        replay_words.push_back(chain_word);
+        traffic(2, 0.0);
+        wait_cycles(2);
+        progress($sformatf("y[0]=%0d against T%0d=%0d: first decision %0d, decision at position 8 %0d", set.t[j] - 1 + side,
+                           j, set.t[j], model.tile[0].d_tent[0], model.tile[0].d_tent[8]));
+        if (model.tile[0].d_tent[0] != j + side || model.tile[0].d_tent[8] != j + side)
+          fail($sformatf("bench: the first decision of tile 0 is not carried to position 8 for T%0d", j));
+      end
+  endtask
+
+  task automatic test_limits();
+    logic [31:0] start_value;
+    logic [31:0] end_value;
+    progress("flip boundary of a passing block: pattern 2 with a metric of -1 and of +1 under C=-48");
+    apb_write(ADDR_CTRL, 32'h0010_1003);
+    set_coefficient(-48);
+    send_metric_sweep(2, -1);
+    send_metric_sweep(2, 1);
+
+    progress("first decision of tile 0 on either side of each threshold, under C=64 and T of -30, 2 and 34");
+    set_coefficients(64, 24'h22_02E2);
+    send_first_decisions();
+
+    progress("correlation votes that cancel in every block over two epochs, with C adapting");
+    while (model.word_index % EPOCH_WORDS != 0)
+      send_directed(EV_CLEAN, 0);
+    wait_cycles(40);
+    apb_read(ADDR_COEF_C, start_value);
+    apb_write(ADDR_CTRL, 32'h0010_1002);
+    for (int epoch = 0; epoch < 2; epoch++)
+      for (int i = 0; i < EPOCH_WORDS; i++)
+        send_directed(EV_VOTES, 0, 2 * i + epoch);
+    drain();
+    apb_write(ADDR_CTRL, 32'h0010_1003);
+    apb_read(ADDR_COEF_C, end_value);
+    if (end_value !== start_value)
+      fail($sformatf("COEF_C moved from 0x%02h to 0x%02h, although the correlation votes of every block cancel",
+                     start_value[7:0], end_value[7:0]));
+    else
+      progress($sformatf("COEF_C holds 0x%02h after two epochs of cancelling votes", end_value[7:0]));
+
+    // Levels 2 and 3 fall below T1 here, so every other symbol is 0 or 1
+    progress("odd event above the even winner at its start, at every start in every tile, with T1 raised to 64");
+    builder.truth_levels = 2;
+    set_coefficients(64, 24'h70_40E0);
+    for (int k = 0; k < TILES; k++)
+      for (int start = 8; start < 20; start++)
+        send_directed(EV_ODD_LOSES, k, start);
+    builder.truth_levels = 4;
+    drain();
+    read_counters();
+    read_coefficients();
   endtask
 
   // Write a new C and T in every epoch while frozen, and cross the epoch boundaries back to back and with pauses
@@ -1760,6 +1887,7 @@ module eec_tb;
       "apb": test_apb();
       "shift": test_shift();
       "golden": test_golden();
+      "limits": test_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
