@@ -266,3 +266,61 @@ clocks.
      -
      -
      - README, Using it
+   * - top-route-7
+     - top
+     - d13b85f
+     - clock tree and shift repair; stopped in its global route's overflow
+       repair with the session, not read
+     - +4.9 (after the shift repair)
+     - 0
+     - +26.9
+     - not read
+     -
+     - 104,339 (all cells, placed)
+     - top-route-7.rst
+   * - tile-route-3
+     - tile
+     - 0f50945
+     - rebuilt from synthesis, route on twelve threads, two hold rounds,
+       finished, views
+     - +9.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 6,021.2
+     - tile-route-3.rst
+   * - tile-route-3 sign-off
+     - tile
+     - aeeec0f
+     - full sign-off in both variants: passes
+     - +9.6
+     - 0
+     - +5.6
+     -
+     - 0
+     - 6,021.2
+     - tile-route-3.rst
+   * - make ci
+     - both
+     - 184bdb4
+     - bench, coverage and mutants at both levels; both flows through placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
+   * - make ci
+     - both
+     - aeeec0f
+     - bench with the limits run, coverage and mutants at both levels; both
+       flows through placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it

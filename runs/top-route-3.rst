@@ -27,7 +27,7 @@ All 182 M5 pins of every tile now lie on the top's M5 tracks (none off track
 in any of the eight tiles, read from the floorplan database), against 364
 off-track positions in ``top-route-2``, so the route stage's extra tracks are
 no longer needed. The scan shift simulation and the targets check passed on
-this run's tree-stage database with the final tile (``runs/own-checks.rst``).
+this run's tree-stage database with the final tile (the record *Own checks and their failing runs*).
 
 Clock tree and global route
 ---------------------------

@@ -8,7 +8,7 @@ commit adf1e97, global route from c7dc32b), timed by the final tile's views
 
 * ``eec_distribute``: the lane registers take every word without a clock
   gate, and the coefficient gate's enable no longer holds ``eq_valid``
-  (``runs/rtl-freeze.rst``, changes after the freeze);
+  (the record *RTL freeze*, changes after the freeze);
 * ``eq_valid``'s pin under the west pocket, which holds the epoch counter of
   ``eec_adapt``;
 * the tree stage removes the delay buffers that the tree builder put in front
@@ -137,7 +137,7 @@ hops between lane registers in ``u_dist01`` (-74.1 ps), which the flow's
 repair had brought to -36.3 ps on the global route's estimate. The stream
 stage wrote the GDS with the tile's layout merged (170 cells).
 
-The targets check passed on it (``runs/own-checks.rst``).
+The targets check passed on it (the record *Own checks and their failing runs*).
 
 What the next run needs, from these reports:
 

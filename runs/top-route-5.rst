@@ -7,7 +7,7 @@ with the changes that the sign-off of run ``top-route-4`` and its extracted
 timing called for:
 
 * ``eec_adapt``: the coefficient offer is a register loaded from registers
-  alone (``runs/rtl-freeze.rst``, changes after the freeze, and review row
+  alone (the record *RTL freeze*, changes after the freeze, and review row
   I6);
 * 13 top chains in place of 12, since the offer brings the top to 3,864 scan
   flops;

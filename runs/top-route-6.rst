@@ -4,7 +4,7 @@ Top on the reset handshake and the new stitch (top-route-6)
 The top was built again from synthesis in its own folder (``make
 TOP=build/eec_top6 TOP_CPUS=8-13 finish-top``, commit 2fbf80c), on the tile
 views of run ``tile-route-2``, with the change to ``eec_regs`` (reset
-handshake, ``runs/rtl-freeze.rst``) and the stitch that keeps APB registers
+handshake, the record *RTL freeze*) and the stitch that keeps APB registers
 off the ends of the top's chains. It was started late in its session to give
 the next one a head start, and stopped with the session, so it has no
 routed figure.
