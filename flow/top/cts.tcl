@@ -223,7 +223,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # more new nets than the incremental global route finished. The margin takes most of that repair here, where
 # the route is still to come.
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 30 -max_buffer_percent 40
+repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent 40
 
 # Legalize and connect the new cells to the grid
 detailed_placement

@@ -36,7 +36,7 @@ report_slack "tree"
 # freed for the long delays, and the margins match the functional repair of the tree stage.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap
-repair_timing -hold -hold_margin 30 -max_buffer_percent 15
+repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent 15
 set_dont_use $layout_dont_use
 
 # Legalize and connect the new cells to the grid

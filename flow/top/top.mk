@@ -172,7 +172,11 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place.md5
 # Clock tree, the top's gate delayed to the tiles' insertion, then setup and hold repair on the built tree
 cts-top: $(TOP)/5_cts.odb
 
-$(TOP)/stamps/cts.md5: private SETTINGS = TILE_INSERTION=$(TILE_INSERTION_SLOW),$(TILE_INSERTION_FAST) \
+# Hold margin of the repairs on the built tree, in ps
+TOP_CTS_HOLD_MARGIN ?= 30
+export TOP_CTS_HOLD_MARGIN
+
+$(TOP)/stamps/cts.md5: private SETTINGS = TOP_CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) TILE_INSERTION=$(TILE_INSERTION_SLOW),$(TILE_INSERTION_FAST) \
   $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
 $(TOP)/stamps/cts.md5: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) \
     $(filter $(TOP)/eec_tile_budget_%,$(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST)) FORCE
@@ -185,7 +189,7 @@ $(TOP)/5_cts.odb: $(TOP)/stamps/cts.md5
 	$(call top_stage,5_cts,$(TOP_OPENROAD) flow/top/cts.tcl)
 
 # Setup and hold repair of the shift mode on the built tree, so that the route takes its new cells
-$(TOP)/stamps/cts_shift.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/cts_shift.md5: private SETTINGS = TOP_CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
 $(TOP)/stamps/cts_shift.md5: $(TOP)/5_cts.odb flow/top/cts_shift.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc \
     $(COMMON) FORCE
 	$(checksum)
