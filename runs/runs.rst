@@ -324,3 +324,27 @@ clocks.
      -
      -
      - README, Using it
+   * - top-route-8
+     - top
+     - aeeec0f
+     - shift repair; global route stopped after 50 overflow iterations; a
+       short global route read 32,839 of overflow after two
+     - +5.0 (after the shift repair)
+     - 0
+     - +23.8
+     - 32,839 (two iterations)
+     -
+     -
+     - top-route-8.rst
+   * - top-route-9
+     - top
+     - 863c2db
+     - shift repair with the central channels' repeaters moved; full global
+       route not finished at the commit
+     - +6.8 (after the shift repair)
+     - 0
+     - +15.6
+     - 5,591 (two iterations)
+     -
+     -
+     - top-route-8.rst

@@ -94,5 +94,5 @@ pattern, and wrote its figures to ``runs/signoff.csv``::
 
 The shift variant's period is the one that the second pattern of the shift
 run was added for: with one pattern, the functional cycles around the test
-sequence outnumbered the shift pulses and the period read 0.888 ns. Both runs
-took about 85 minutes side by side, beside the top's runs.
+sequence outnumbered the shift pulses and the period read 0.888 ns. The runs
+took 52 and 84 minutes side by side, beside the top's runs.
