@@ -348,3 +348,15 @@ clocks.
      -
      -
      - top-route-8.rst
+   * - make ci
+     - both
+     - 863c2db
+     - bench, coverage and mutants at both levels; both flows through
+       placement, the top's with the central channels' repeaters moved (155)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
