@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the L at 58% utilization of the frozen tile's cell area, in its 145.8 x 85.86 um bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 12520

@@ -78,3 +78,8 @@ min = 118.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# Outline at RTL freeze: two rows of four tiles with channels of at most 10 um, 622.674 x 201.748 um
+[[goal]]
+figure = "die_area_um2"
+max = 125630
