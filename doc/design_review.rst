@@ -289,3 +289,132 @@ Faults found in implementation
        every port register; it has not yet run through a route.
      - sign-off of run ``top-route-4``, clocks; the functional round of run
        ``top-route-5``
+
+Findings on the landed design
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The top has no horizontal layer over a tile, so every horizontal top net
+       between the pockets runs in the south margin, the channel between the
+       rows or the north strip. On the placed database of run ``top-route-9``
+       the south margin between the south pockets held 427 nets against 442
+       tracks, 289 of them the coefficient offer and its repeaters. The global
+       route of that run did not remove its overflow in 50 iterations (3 h 15
+       min), dropped a clock net's rule and started again.
+     - serious
+     - The adaptation offers C, T and C * C (47 bits instead of 252), and each
+       pocket derives the rest of the set beside its tiles (Lane budget in the
+       specification). The south margin then holds 239 nets there.
+     - bench (16 of 16), mutants and coverage on the new RTL; two-iteration
+       global routes of the placed databases of runs ``top-route-9`` and
+       ``top-route-11`` (overflow 6,200 and 1,791); the full global route of
+       run ``top-route-12``
+   * - C2
+     - The tree stage put in 6,403 hold buffers at a 30 ps margin in run
+       ``top-route-9``. Of the 5,387 endpoints within 30 ps at FF before the
+       repair, 3,447 were scan hops inside one unit, 643 equalizer lanes into
+       the pockets' lane registers, about 1,000 data paths inside the top and
+       213 pocket registers into the tiles' ``blk_data``. The lanes' misses
+       are the worst (-178.4 ps at SS in run ``top-route-11``), because the
+       tree clocks some lane registers up to 120 ps after the mean arrival
+       (``u_dist01/blk_data[63]`` at 745 ps against 578 ps, through three
+       long-wire buffers on its leaf net).
+     - serious
+     - Partly fixed. The tree stage's margin is 15 ps, the same as the global
+       route stage's, since the rounds on the extracted wires repair the rest
+       at 8 ps: 5,462 hold buffers against 10,214 at 30 ps in run
+       ``top-route-11``. Open: the late leaves of the lane registers, and the
+       shift of hold between the tree and the extracted route, which no run
+       of the current flow has measured.
+     - run ``top-route-11``, tree stage at both margins
+   * - C3
+     - The specification did not say how the tester drives and strobes the
+       scan ports, and hold from ``scan_in`` into the tiles' chain heads
+       missed by 171.9 ps at SS in shift on run ``top-route-5``.
+     - serious
+     - The interface description gives every port's budget in shift, its
+       clock and its reason. Open: no routed and extracted top of the current
+       flow has been timed against it.
+     - none yet
+   * - C4
+     - The repair rounds on the extracted wires have not finished a route.
+     - serious
+     - Open.
+     - none yet
+   * - C5
+     - The README's tile picture is of run ``tile-route-2``, and the top's
+       picture draws each tile as its whole box.
+     - minor
+     - Open.
+     - none yet
+
+Review of the narrowed coefficient offer
+----------------------------------------
+
+The change that fixes C1 was reviewed against the plan by reading the RTL,
+comparing the tile pins before and after at every edge where a tile takes a
+coefficient (41,168 samples, identical), an exhaustive check of the pocket's
+derivation against the old set for every C and 256 values of each T byte, the
+four-state reset simulations and a synthesis of the pocket alone at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - With the derivation between the pocket's registers and the tile pins,
+       ``coef_thresh`` left the pocket at 598 ps at SS with ideal wires,
+       against the 400 ps that the tile's port budget leaves the top.
+     - serious
+     - A second bank in each pocket registers Th, cL and the energies one edge
+       after C, T and C * C load, through a gate of its own. The tiles take
+       these fields two edges after ``coef_load`` at the earliest, and the
+       interface description now says so.
+     - bench (16 of 16 with the second bank); tree stage of run
+       ``top-route-12``
+   * - N2
+     - A multicycle path from the pocket's registers to the tile pins would
+       hold in the functional mode only, since capture pulses run at the
+       functional rate.
+     - minor
+     - None is written. The second bank makes the path single-cycle.
+     - constraints
+   * - N3
+     - Ten ``coef_energy`` bits of each tile are now constant (bits 9:7, 29,
+       39:38, 49:48 and 59:58), so a stuck-at fault on those pins is testable
+       in one polarity only.
+     - minor
+     - Accepted. The bits are constant for every coefficient set.
+     - not covered
+   * - N4
+     - The specification's scan flop count, its slot description and a
+       comment's wire count no longer matched the RTL.
+     - minor
+     - Corrected.
+     - reading
+   * - N5
+     - ``NUM_PATTERNS`` was left unused in ``eec_adapt``.
+     - minor
+     - Removed.
+     - design check
+   * - N6
+     - The pocket's C register now drives the derivation as well as the tile
+       pins, and ``coef_c`` left the pocket at 176 ps at SS in the pocket's
+       own synthesis, against 87 ps before.
+     - minor
+     - None yet. The path is single-cycle and is timed at every stage.
+     - tree stage of run ``top-route-12``

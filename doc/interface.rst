@@ -237,8 +237,10 @@ loaded only by the top's own registers.
 
 A block sampled with ``blk_valid`` high at edge n gives ``dec_valid`` high after
 edge n+14 (tile latency 14) and ``stat_vote_valid`` high after edge n+7 (vote
-latency 7). ``coef_*`` must be held from the edge that samples ``coef_load`` high
-until 10 edges later. The top changes them only at epoch starts, which are at
+latency 7). ``coef_c`` and ``coef_slice`` must hold the new set from the edge
+that samples ``coef_load`` high until 10 edges later, and ``coef_thresh``,
+``coef_level`` and ``coef_energy`` from two edges after that edge, since the
+DFE's copy is the first to take them. The top changes them only at epoch starts, which are at
 least 16 cycles apart. The tile keeps its coefficient copies through a reset
 without clearing them, so the first block after a reset must carry
 ``coef_load``, which it does because word 0 starts an epoch. The tile sizes its
@@ -428,6 +430,75 @@ on the top's pulses at phase 0, and the budgets of these ports count from those
 pulses. ``rst_n`` and ``scan_phase`` are still timed against every ``clk``
 edge, because the first reset register and the phase counter run on the
 free-running ``clk``.
+
+The tester drives and strobes the ports in shift by the budgets below. Each
+budget counts from the clock pin of the register that is nearest the mean
+arrival of its clock at the top (the reference register), so a port budget
+does not change when the tree does. The tester changes ``scan_in`` of tile
+k's chains within 2.0 ns after a pulse of phase k and holds it until the next
+one, and it strobes ``scan_out`` in the 2.0 ns before a pulse of phase k. A tile's chain heads are clocked about 240 ps (SS) after the
+tile's clock pin, so a minimum input delay of 0 leaves the top to add the hold
+delay between ``scan_in`` and the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock in shift
+     - maximum delay
+     - minimum delay
+     - reason
+   * - ``scan_in[16k+15:16k]``, input
+     - ``scan_clk_tile``\ k, pulse 8i+k+1
+     - 2.0 ns
+     - 0
+     - tile k's chains shift only in phase k, once in 7.1 ns
+   * - ``scan_out[16k+15:16k]``, output
+     - ``scan_clk_tile``\ k
+     - 2.0 ns
+     - 0
+     - strobed 2.0 ns before the next pulse of phase k
+   * - ``scan_in[140:128]``, input
+     - ``scan_clk_top``, pulse 8i+1
+     - 2.0 ns
+     - 0
+     - the top's chains shift with tile 0, in phase 0
+   * - ``scan_out[140:128]``, output
+     - ``scan_clk_top``
+     - 2.0 ns
+     - 0
+     - as for the tiles' chains
+   * - ``scan_phase``, output
+     - ``clk``
+     - 490 ps
+     - 0
+     - the phase counter runs on the free-running ``clk``, and the tester
+       reads the flag at every ``clk`` pulse
+   * - ``rst_n``, input
+     - ``clk``
+     - 400 ps
+     - 0
+     - the first reset register runs on the free-running ``clk``
+   * - ``eq_valid``, ``eq_data``, ``pwrite``, ``paddr``, ``pwdata``, inputs
+     - ``scan_clk_top``
+     - 400 ps
+     - 0
+     - the registers behind them shift in phase 0
+   * - ``fec_valid``, ``fec_data``, outputs
+     - ``scan_clk_top``
+     - 490 ps
+     - 0
+     - as the inputs
+   * - ``prdata``, ``pready``, ``pslverr``, outputs
+     - ``clk``
+     - 2.0 ns (bound)
+     - 0
+     - no function in the test modes, strobed 2.0 ns after the ``clk`` pulse
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static
+     - static
+     - changed only while ``clk`` is stopped, and held at 1 in shift
 
 Test sequence
 ~~~~~~~~~~~~~

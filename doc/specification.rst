@@ -238,8 +238,9 @@ Epoch steps.
   the largest step (0xFF) moves C or T by just under one.
 
 Coefficient sets.
-  After the step of epoch m the top derives the full set (C, T, Th, cL, Qfull,
-  Qtrunc) from the accumulators and holds it in one of two slots, slot m mod 2.
+  After the step of epoch m the top takes C, T and C * C from the accumulators
+  and holds them in one of two slots, slot m mod 2. Each pocket derives the rest
+  of the set (Th, cL, Qfull, Qtrunc) from the C, T and C * C offered to it.
   The first word of epoch m+2 and every later word up to the end of epoch m+2
   use that slot's set. Words of epochs 0 and 1 use the reset set. So the set in
   force for word i is the one derived after the step of epoch (i >> 4) - 2.
@@ -326,7 +327,8 @@ Sizes and floorplan
 The synthesis of the frozen RTL sets the sizes below. Four patterns
 (``NUM_PATTERNS`` = 4) come nearest the planned 27,000 cells a tile, although
 every allowed setting lies above it, so the tile's estimate is now 45,000 cells.
-The figures come from the synthesis runs recorded in the run log, and the
+The top's row comes from the synthesis of run top-route-11, after the coefficient
+offer was narrowed (see Lane budget). The figures come from the synthesis runs recorded in the run log, and the
 floorplan scripts derive the outline and the die from them at every build.
 
 .. list-table::
@@ -341,13 +343,13 @@ floorplan scripts derive the outline and the die from them at every build.
      - 4,156
      - 5,509 um2
    * - top's own logic
-     - 13,490
-     - 3,640
-     - 1,906 um2
+     - 13,938
+     - 2,468
+     - 1,847 um2
    * - whole block, eight tiles and the top
-     - 374,418
-     - 36,888
-     - 45,980 um2
+     - 374,866
+     - 35,716
+     - 45,919 um2
 
 The tile's outline is sized from its cell area after the scan swap
 (5,812 um2), with 4% added for the clock tree, hold buffers and repair, which
@@ -364,10 +366,68 @@ carries the south tiles' input lanes and the coefficient broadcast between the
 west and east pockets, and at 5 um its horizontal layers overflowed in global
 route. Each pair's two notches and the channel between them form a pocket of
 about 105 x 42 um. Tile k's 16 scan chains hold about 260 flops each, and
-the top's 13 chains 297 or 298 (3,864 scan flops once the coefficient offer
-is registered), under the limit of 320. No top chain starts or ends on an
+the top's 13 chains 189 or 190 (2,458 scan flops), under the limit of 320. No top chain starts or ends on an
 APB register, which runs on ``pclk`` in the functional mode, or ends on a
 synchronizer's first stage.
+
+Lane budget
+~~~~~~~~~~~
+
+The top has no horizontal routing layer over a tile. The tile closes M1 to M6,
+M7 is vertical, and M8 and M9 carry the grid. A top net with pins on both sides
+of a tile body therefore runs in the south margin, the channel between the rows
+or the north strip, and only M7 crosses a tile. Each lane holds about 590
+horizontal tracks on M2, M4 and M6 once the followpin rails are taken out, and
+442 after the global router's capacity reduction of 25%.
+
+The table gives the demand at two cuts over the tile bodies between the
+pockets (x = 233.6 um over tile 1 and x = 389.1 um over tile 2), counted by
+``flow/top/lane_budget.py`` from the nets' pins on the placed database. A net
+of the south row alone can use only the south margin between the south
+pockets, and a net of the north row only the channel between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - south row, whole set offered
+     - south row, C, T and C * C offered
+     - north row
+   * - coefficient offer, its repeaters and other top logic
+     - 289
+     - 101
+     - 31
+   * - ``blk_data`` to the tiles' long edges
+     - 73
+     - 73
+     - 73
+   * - equalizer context lanes
+     - 52
+     - 54
+     - 38
+   * - scan, reset, tile results and ``fec_data``
+     - 13
+     - 11
+     - 37
+   * - total at x = 233.6 um, against 442 tracks
+     - 427
+     - 239
+     - 179
+   * - total at x = 389.1 um, against 442 tracks
+     - 264
+     - 180
+     - 132
+
+With the whole set of 242 held bits offered to the four pockets, the south
+margin between the south pockets was 97% full and the global route overflowed
+at the pockets' edges, where the router then ran wires over the tile bodies.
+The adaptation therefore offers only C, T and C * C (47 bits), and each pocket
+derives Th, cL, Qfull and Qtrunc beside its tiles from its own copy. This
+leaves the south margin 54% full. The other fixes that were weighed remove
+less. Sending the offer through the channel between the rows moves the same
+wires into a lane that the north row already uses, and taking the 73
+``blk_data`` lanes of each tile to the notch instead of the long edge would
+need the tile routed and signed off again.
 
 Clocking, reset and test
 ------------------------
@@ -408,7 +468,8 @@ gate's enable must settle before the gate's early clock, and ``eq_valid``
 arrives from the port too late for that in the pockets across the die: the
 pockets' input lane registers take a word at every edge, valid or not, and
 the tiles read them only with ``blk_valid``; the pockets' coefficient
-registers load at every edge while the adaptation waits for the first word
+registers (C, T and C * C, and one edge later the rest of the set, which the
+pocket derives from them) load at every edge while the adaptation waits for the first word
 of an epoch (``epoch_start`` high), so they hold the set offered at the edge
 that accepts that word, and keep it until the epoch's sixteenth word, after
 the tiles' last copy has taken it with ``coef_load``.

@@ -1,8 +1,6 @@
 // Coefficient adaptation
 
-module eec_adapt #(
-  parameter int NUM_PATTERNS = 4
-) (
+module eec_adapt (
   input  logic                       clk_top,
   input  logic                       reset_first_n,
   input  logic                       reset_second_n,
@@ -27,110 +25,27 @@ module eec_adapt #(
   output logic                       epoch_start,
   output logic [7:0]                 set_c,
   output logic [23:0]                set_slice,
-  output logic [107:0]               set_thresh,
-  output logic [31:0]                set_level,
-  output logic [20*NUM_PATTERNS-1:0] set_energy
+  output logic [14:0]                set_square
 );
 
-  localparam int SET_BITS = 172 + 20 * NUM_PATTERNS;
-
-  // Event length of a pattern
-  function automatic int pattern_length(input logic [2:0] pattern);
-    case (pattern)
-      3'd0: return 1;
-      3'd1: return 2;
-      3'd2: return 2;
-      3'd5: return 4;
-      3'd7: return 4;
-      default: return 3;
-    endcase
-  endfunction
-
-  // Sum of products of neighbouring taps
-  function automatic int pattern_r1(input logic [2:0] pattern);
-    case (pattern)
-      3'd1: return 1;
-      3'd2: return -1;
-      3'd3: return 2;
-      3'd4: return -2;
-      3'd5: return 3;
-      3'd7: return -3;
-      default: return 0;
-    endcase
-  endfunction
-
-  // rnd7(C * L(k))
-  function automatic logic signed [7:0] scaled_level(input logic signed [7:0] c, input logic [1:0] k);
-    logic signed [13:0] product;
-    product = 14'(c) * (14'(k) * 14'sd32 - 14'sd48);
-    return 8'((product + 14'sd64) >>> 7);
-  endfunction
-
-  // Qfull or Qtrunc of one pattern
-  function automatic logic [9:0] energy(input logic [14:0] square, input logic signed [7:0] c,
-                                        input logic [2:0] pattern, input logic truncated);
-    logic signed [3:0] square_weight;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [18:0] total;
-    /* verilator lint_on UNUSEDSIGNAL */
-    square_weight = 4'(pattern_length(pattern) - (truncated ? 1 : 0));
-    total = 19'(pattern_length(pattern) * 16384 + 256)
-          + 19'(square_weight) * $signed({4'd0, square})
-          - 19'(pattern_r1(pattern) * 256) * 19'(c);
-    return total[18:9];
-  endfunction
-
-  // Pack C, T, Th, cL, Qfull and Qtrunc in port order
-  function automatic logic [SET_BITS-1:0] coefficient_set(input logic signed [7:0] c,
-                                                          input logic [2:0][7:0] threshold,
-                                                          input logic [3:0][7:0] level,
-                                                          input logic [14:0] square);
-    logic [SET_BITS-1:0] set;
-    set = '0;
-    set[7:0] = c;
-    set[31:8] = threshold;
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 3; j++) begin
-        set[32 + 9 * (3 * k + j) +: 9] = 9'($signed(threshold[j])) - 9'($signed(level[k]));
-      end
-    end
-    set[171:140] = level;
-    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
-      set[172 + 20 * pattern +: 10] = energy(square, c, 3'(pattern), 1'b0);
-      set[182 + 20 * pattern +: 10] = energy(square, c, 3'(pattern), 1'b1);
-    end
-    return set;
-  endfunction
+  // Offer C, T and C * C
+  // Each pocket derives Th, cL, Qfull and Qtrunc from these 47 bits beside its tiles (eec_distribute), so the
+  // offer to the four pockets takes 47 wires instead of 252. Only M7 crosses a tile body, and with the whole
+  // set offered the south margin's 442 tracks held 427 nets between the south pockets.
+  localparam int SOURCE_BITS = 47;
 
   // Reset accumulators: C = 0, T = -32, 0, 32
-  localparam logic [SET_BITS-1:0] RESET_SET = coefficient_set(8'sd0, {8'sd32, 8'sd0, -8'sd32}, '0, 15'd0);
-
-  // Wire the fixed field of a set, and hold the rest
-  // Qtrunc of the single-symbol pattern has no square term and no neighbour term, so it is 32 for every C and
-  // every set carries it in bits 191:182. A register there would hold a constant that synthesis ties off, and
-  // its power-up value would differ from the tie's.
-  localparam int FIXED_LOW = 182;
-  localparam int FIXED_BITS = 10;
-  localparam int HELD_BITS = SET_BITS - FIXED_BITS;
-
-  function automatic logic [HELD_BITS-1:0] held_part(input logic [SET_BITS-1:0] set);
-    return {set[SET_BITS-1:FIXED_LOW+FIXED_BITS], set[FIXED_LOW-1:0]};
-  endfunction
-
-  function automatic logic [SET_BITS-1:0] whole_set(input logic [HELD_BITS-1:0] held);
-    return {held[HELD_BITS-1:FIXED_LOW], RESET_SET[FIXED_LOW+:FIXED_BITS], held[FIXED_LOW-1:0]};
-  endfunction
+  localparam logic [SOURCE_BITS-1:0] RESET_SOURCE = {15'd0, 8'sd32, 8'sd0, -8'sd32, 8'sd0};
 
   logic                    accept;
   logic [3:0]              word_index;
   logic [1:0]              next_epoch;
   logic                    next_epoch_odd;
   logic                    apply_set;
-  logic [SET_BITS-1:0]     broadcast;
-  logic [HELD_BITS-1:0]    broadcast_held;
-  logic [SET_BITS-1:0]     broadcast_stay;
-  logic [SET_BITS-1:0]     broadcast_move;
-  logic [SET_BITS-1:0]     broadcast_d;
+  logic [SOURCE_BITS-1:0]  broadcast;
+  logic [SOURCE_BITS-1:0]  broadcast_stay;
+  logic [SOURCE_BITS-1:0]  broadcast_move;
+  logic [SOURCE_BITS-1:0]  broadcast_d;
   logic                    broadcast_change;
   logic                    clk_broadcast;
 
@@ -155,12 +70,11 @@ module eec_adapt #(
   logic signed [11:0]      square_low;
   logic signed [11:0]      square_high;
   logic [14:0]             square;
-  logic [3:0][7:0]         level;
-  logic [SET_BITS-1:0]     derived_set;
+  logic [SOURCE_BITS-1:0]  derived_set;
   logic                    write_slot;
   logic [1:0]              clk_slot;
-  logic [1:0][SET_BITS-1:0] slot;
-  logic [1:0][SET_BITS-1:0] slot_d;
+  logic [1:0][SOURCE_BITS-1:0] slot;
+  logic [1:0][SOURCE_BITS-1:0] slot_d;
 
   // Count accepted words at the pocket input stage
   assign accept = eq_valid & reset_second_n;
@@ -191,9 +105,9 @@ module eec_adapt #(
   // The pockets load the offer only while epoch_start is high, from the advance until the epoch's first word,
   // so while the epoch's last word is awaited the offer already holds the next epoch's set. It then follows
   // from registers alone and needs no eq_valid, which missed setup into a decoded advance by 43.7 ps at SS.
-  assign broadcast_stay = next_epoch != 2'd2 ? RESET_SET : slot_d[next_epoch_odd];
-  assign broadcast_move = next_epoch == 2'd0 ? RESET_SET : slot_d[!next_epoch_odd];
-  assign broadcast_d = !reset_first_n ? RESET_SET : word_index == 4'd15 ? broadcast_move : broadcast_stay;
+  assign broadcast_stay = next_epoch != 2'd2 ? RESET_SOURCE : slot_d[next_epoch_odd];
+  assign broadcast_move = next_epoch == 2'd0 ? RESET_SOURCE : slot_d[!next_epoch_odd];
+  assign broadcast_d = !reset_first_n ? RESET_SOURCE : word_index == 4'd15 ? broadcast_move : broadcast_stay;
 
   // Clock the offer only while the word count or a slot can change it
   assign broadcast_change = !reset_first_n || word_index == 4'd15 || derive_stage[1];
@@ -206,16 +120,12 @@ module eec_adapt #(
   );
 
   always_ff @(posedge clk_broadcast) begin
-    broadcast_held <= held_part(broadcast_d);
+    broadcast <= broadcast_d;
   end
-
-  assign broadcast = whole_set(broadcast_held);
 
   assign set_c = broadcast[7:0];
   assign set_slice = broadcast[31:8];
-  assign set_thresh = broadcast[139:32];
-  assign set_level = broadcast[171:140];
-  assign set_energy = broadcast[SET_BITS-1:172];
+  assign set_square = broadcast[46:32];
 
   // Capture the pockets' votes
   always_ff @(posedge clk_top) begin
@@ -333,16 +243,13 @@ module eec_adapt #(
     square_high <= 12'($signed(acc_c[15:8])) * 12'($signed(acc_c[15:12]));
   end
 
-  // Finish C * C and the scaled levels
+  // Finish C * C
   always_ff @(posedge clk_top) begin
     square <= 15'(16'(square_low) + (16'(square_high) <<< 4));
-    for (int k = 0; k < 4; k++) begin
-      level[k] <= scaled_level(derive_c, 2'(k));
-    end
   end
 
   // Write slot m mod 2
-  assign derived_set = coefficient_set(derive_c, derive_t, level, square);
+  assign derived_set = {square, derive_t, derive_c};
 
   always_ff @(posedge clk_top) begin
     if (!reset_first_n) begin
@@ -360,13 +267,13 @@ module eec_adapt #(
       .gated_clk   (clk_slot[index])
     );
 
-    logic [HELD_BITS-1:0] held_set;
+    logic [SOURCE_BITS-1:0] held_set;
 
     always_ff @(posedge clk_slot[index]) begin
-      held_set <= held_part(derived_set);
+      held_set <= derived_set;
     end
 
-    assign slot[index] = whole_set(held_set);
+    assign slot[index] = held_set;
     assign slot_d[index] = derive_stage[1] && write_slot == 1'(index) ? derived_set : slot[index];
   end
 

@@ -21,9 +21,7 @@ module eec_distribute #(
   input  logic                       epoch_start,
   input  logic [7:0]                 set_c,
   input  logic [23:0]                set_slice,
-  input  logic [107:0]               set_thresh,
-  input  logic [31:0]                set_level,
-  input  logic [20*NUM_PATTERNS-1:0] set_energy,
+  input  logic [14:0]                set_square,
   output logic                       coef_load,
   output logic [7:0]                 coef_c,
   output logic [23:0]                coef_slice,
@@ -42,6 +40,52 @@ module eec_distribute #(
   output logic [1:0]                 count_parity_fail,
   output logic [1:0]                 count_even_flip
 );
+
+  // Event length of a pattern
+  function automatic int pattern_length(input logic [2:0] pattern);
+    case (pattern)
+      3'd0: return 1;
+      3'd1: return 2;
+      3'd2: return 2;
+      3'd5: return 4;
+      3'd7: return 4;
+      default: return 3;
+    endcase
+  endfunction
+
+  // Sum of products of neighbouring taps
+  function automatic int pattern_r1(input logic [2:0] pattern);
+    case (pattern)
+      3'd1: return 1;
+      3'd2: return -1;
+      3'd3: return 2;
+      3'd4: return -2;
+      3'd5: return 3;
+      3'd7: return -3;
+      default: return 0;
+    endcase
+  endfunction
+
+  // rnd7(C * L(k))
+  function automatic logic signed [7:0] scaled_level(input logic signed [7:0] c, input logic [1:0] k);
+    logic signed [13:0] product;
+    product = 14'(c) * (14'(k) * 14'sd32 - 14'sd48);
+    return 8'((product + 14'sd64) >>> 7);
+  endfunction
+
+  // Qfull or Qtrunc of one pattern
+  function automatic logic [9:0] energy(input logic [14:0] square, input logic signed [7:0] c,
+                                        input logic [2:0] pattern, input logic truncated);
+    logic signed [3:0] square_weight;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [18:0] total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    square_weight = 4'(pattern_length(pattern) - (truncated ? 1 : 0));
+    total = 19'(pattern_length(pattern) * 16384 + 256)
+          + 19'(square_weight) * $signed({4'd0, square})
+          - 19'(pattern_r1(pattern) * 256) * 19'(c);
+    return total[18:9];
+  endfunction
 
   logic         accept;
   logic         load_set;
@@ -145,12 +189,49 @@ module eec_distribute #(
     .gated_clk   (clk_coef)
   );
 
+  // Register C, T and C * C, then the derived fields one edge later
+  // The tiles take Th, cL and the energies two or more edges after the second bank's last load.
+  logic [14:0]                 coef_square;
+  logic                        derive_enable;
+  logic                        clk_derived;
+  logic [31:0]                 derived_level;
+  logic [107:0]                derived_thresh;
+  logic [20*NUM_PATTERNS-1:0]  derived_energy;
+
   always_ff @(posedge clk_coef) begin
     coef_c <= set_c;
     coef_slice <= set_slice;
-    coef_thresh <= set_thresh;
-    coef_level <= set_level;
-    coef_energy <= set_energy;
+    coef_square <= set_square;
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      derived_level[8 * k +: 8] = scaled_level(coef_c, 2'(k));
+      for (int j = 0; j < 3; j++) begin
+        derived_thresh[9 * (3 * k + j) +: 9] = 9'($signed(coef_slice[8 * j +: 8])) - 9'($signed(derived_level[8 * k +: 8]));
+      end
+    end
+    for (int pattern = 0; pattern < NUM_PATTERNS; pattern++) begin
+      derived_energy[20 * pattern +: 10] = energy(coef_square, coef_c, 3'(pattern), 1'b0);
+      derived_energy[20 * pattern + 10 +: 10] = energy(coef_square, coef_c, 3'(pattern), 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk_top) begin
+    derive_enable <= coef_enable;
+  end
+
+  eec_clock_gate u_derived_gate (
+    .clk         (clk_top),
+    .enable      (derive_enable),
+    .test_enable (scan_en_int),
+    .gated_clk   (clk_derived)
+  );
+
+  always_ff @(posedge clk_derived) begin
+    coef_level <= derived_level;
+    coef_thresh <= derived_thresh;
+    coef_energy <= derived_energy;
   end
 
   // Count delivered blocks

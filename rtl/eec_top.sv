@@ -60,9 +60,7 @@ module eec_top #(
   logic                                 epoch_start;
   logic [7:0]                           set_c;
   logic [23:0]                          set_slice;
-  logic [107:0]                         set_thresh;
-  logic [31:0]                          set_level;
-  logic [20*NUM_PATTERNS-1:0]           set_energy;
+  logic [14:0]                          set_square;
   logic [3:0]                           vote_valid;
   logic [3:0][3:0][5:0]                 vote_sum;
   logic [3:0][1:0]                      pair_blocks;
@@ -140,9 +138,7 @@ module eec_top #(
     .epoch_start       (epoch_start),
     .set_c             (set_c),
     .set_slice         (set_slice),
-    .set_thresh        (set_thresh),
-    .set_level         (set_level),
-    .set_energy        (set_energy),
+    .set_square        (set_square),
     .coef_load         (pair_coef_load[0]),
     .coef_c            (pair_coef_c[0]),
     .coef_slice        (pair_coef_slice[0]),
@@ -179,9 +175,7 @@ module eec_top #(
     .epoch_start       (epoch_start),
     .set_c             (set_c),
     .set_slice         (set_slice),
-    .set_thresh        (set_thresh),
-    .set_level         (set_level),
-    .set_energy        (set_energy),
+    .set_square        (set_square),
     .coef_load         (pair_coef_load[1]),
     .coef_c            (pair_coef_c[1]),
     .coef_slice        (pair_coef_slice[1]),
@@ -218,9 +212,7 @@ module eec_top #(
     .epoch_start       (epoch_start),
     .set_c             (set_c),
     .set_slice         (set_slice),
-    .set_thresh        (set_thresh),
-    .set_level         (set_level),
-    .set_energy        (set_energy),
+    .set_square        (set_square),
     .coef_load         (pair_coef_load[2]),
     .coef_c            (pair_coef_c[2]),
     .coef_slice        (pair_coef_slice[2]),
@@ -257,9 +249,7 @@ module eec_top #(
     .epoch_start       (epoch_start),
     .set_c             (set_c),
     .set_slice         (set_slice),
-    .set_thresh        (set_thresh),
-    .set_level         (set_level),
-    .set_energy        (set_energy),
+    .set_square        (set_square),
     .coef_load         (pair_coef_load[3]),
     .coef_c            (pair_coef_c[3]),
     .coef_slice        (pair_coef_slice[3]),
@@ -452,9 +442,7 @@ module eec_top #(
   );
 
   // Control units in the west pockets
-  eec_adapt #(
-    .NUM_PATTERNS (NUM_PATTERNS)
-  ) u_adapt (
+  eec_adapt u_adapt (
     .clk_top        (clk_top),
     .reset_first_n  (reset_first_n),
     .reset_second_n (pair_reset_n[0]),
@@ -476,9 +464,7 @@ module eec_top #(
     .epoch_start    (epoch_start),
     .set_c          (set_c),
     .set_slice      (set_slice),
-    .set_thresh     (set_thresh),
-    .set_level      (set_level),
-    .set_energy     (set_energy)
+    .set_square     (set_square)
   );
 
   eec_perf u_perf (
