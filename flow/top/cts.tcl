@@ -214,6 +214,8 @@ report_slack "tree"
 # Run top-route-5 read 1,326 slew misses at SS on its extracted wires, most on the scan enable's tree and on
 # the pockets' lane registers, which the placement stage had repaired on its estimate.
 repair_design -slew_margin 20 -cap_margin 20
+source [file dirname [info script]]/channels.tcl
+puts "cts: [clear_central_channel] repeaters moved out of the central channels"
 
 # Repair setup, then hold with a margin for the extracted wires
 # The buffer allowance is high, because the equalizer lanes' port registers sit about 600 ps down the tree,
@@ -223,7 +225,8 @@ repair_design -slew_margin 20 -cap_margin 20
 # more new nets than the incremental global route finished. The margin takes most of that repair here, where
 # the route is still to come.
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent 40
+repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent $::env(TOP_CTS_HOLD_BUFFER_PERCENT)
+puts "cts: [clear_central_channel] repeaters moved out of the central channels after repair"
 
 # Legalize and connect the new cells to the grid
 detailed_placement

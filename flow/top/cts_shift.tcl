@@ -37,6 +37,8 @@ report_slack "tree"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(TOP_CTS_HOLD_MARGIN) -max_buffer_percent 15
+source [file dirname [info script]]/channels.tcl
+puts "cts_shift: [clear_central_channel] repeaters moved out of the central channels"
 set_dont_use $layout_dont_use
 
 # Legalize and connect the new cells to the grid

@@ -92,6 +92,8 @@ report_slack "routed"
 global_route -start_incremental
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 40
+source [file dirname [info script]]/channels.tcl
+puts "global_route: [clear_central_channel] repeaters moved out of the central channels"
 detailed_placement
 set tiles [lmap inst [get_cells u_tile*] {get_full_name $inst}]
 if {[catch {check_placement -verbose -report_file $reports/grt_place_check.json}]} {

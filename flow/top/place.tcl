@@ -47,31 +47,7 @@ puts "place: design repaired"
 # loads around the tile bodies alone, which have no horizontal track. In run top-route-8, 141 repeaters of the
 # broadcast from the west pockets stood there, and moving them to the lanes between and beyond the rows cut
 # the global route's overflow after two iterations from 32,839 to 5,837.
-set tile_boxes [lmap inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  $inst getBBox
-}]
-set column_edges [lsort -integer -unique [concat {*}[lmap box $tile_boxes {list [$box xMin] [$box xMax]}]]]
-set central_low [lindex $column_edges 3]
-set central_high [lindex $column_edges 4]
-set row_edges [lsort -integer -unique [concat {*}[lmap box $tile_boxes {list [$box yMin] [$box yMax]}]]]
-lassign $row_edges south_low south_high north_low north_high
-set die_high [[$block getDieArea] yMax]
-set lanes [list [expr {$south_low / 2}] [expr {($south_high + $north_low) / 2}] [expr {($north_high + $die_high) / 2}]]
-proc clear_central_channel {} {
-  global block central_low central_high south_low south_high north_low north_high lanes
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(wire|max_length|load_slew|split|rebuffer)[0-9]} [$inst getName]]} continue
-    lassign [$inst getLocation] x y
-    if {$x < $central_low || $x >= $central_high} continue
-    if {!(($y > $south_low && $y < $south_high) || ($y > $north_low && $y < $north_high))} continue
-    set nearest [lindex [lsort -real -index 1 [lmap lane $lanes {list $lane [expr {abs($lane - $y)}]}]] 0 0]
-    $inst setLocation $x $nearest
-    incr moved
-  }
-  return $moved
-}
+source [file dirname [info script]]/channels.tcl
 puts "place: [clear_central_channel] repeaters moved out of the central channels"
 
 # Legalize, repair setup at SS on legal positions, and legalize again

@@ -163,7 +163,7 @@ $(TOP)/4_2_scan.odb: $(TOP)/stamps/scan.md5
 
 # Repair and legalization
 $(TOP)/stamps/place.md5: private SETTINGS = $(shell md5sum $(TILE_LIB_SLOW) 2>&1)
-$(TOP)/stamps/place.md5: $(TOP)/4_2_scan.odb flow/top/place.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/place.md5: $(TOP)/4_2_scan.odb flow/top/place.tcl flow/top/channels.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/4_place.odb: $(TOP)/stamps/place.md5
@@ -173,12 +173,16 @@ $(TOP)/4_place.odb: $(TOP)/stamps/place.md5
 cts-top: $(TOP)/5_cts.odb
 
 # Hold margin of the repairs on the built tree, in ps
-TOP_CTS_HOLD_MARGIN ?= 30
-export TOP_CTS_HOLD_MARGIN
+# The global-route stage repairs hold again at the same margin, and the rounds on the extracted wires at 8 ps.
+# At 30 ps the tree stage of run top-route-11 needed 10,214 hold buffers, over its allowance of 40% of the
+# instances, and at 15 ps 5,462.
+TOP_CTS_HOLD_MARGIN ?= 15
+TOP_CTS_HOLD_BUFFER_PERCENT ?= 60
+export TOP_CTS_HOLD_MARGIN TOP_CTS_HOLD_BUFFER_PERCENT
 
-$(TOP)/stamps/cts.md5: private SETTINGS = TOP_CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) TILE_INSERTION=$(TILE_INSERTION_SLOW),$(TILE_INSERTION_FAST) \
+$(TOP)/stamps/cts.md5: private SETTINGS = TOP_CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) TOP_CTS_HOLD_BUFFER_PERCENT=$(TOP_CTS_HOLD_BUFFER_PERCENT) TILE_INSERTION=$(TILE_INSERTION_SLOW),$(TILE_INSERTION_FAST) \
   $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/cts.md5: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) \
+$(TOP)/stamps/cts.md5: $(TOP)/4_place.odb flow/top/cts.tcl flow/top/channels.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) \
     $(filter $(TOP)/eec_tile_budget_%,$(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST)) FORCE
 	$(call need_tile,$(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) $(TILE_CTS_LOG))
 	@test -n "$(TILE_INSERTION_SLOW)" -a -n "$(TILE_INSERTION_FAST)" || \
@@ -190,7 +194,7 @@ $(TOP)/5_cts.odb: $(TOP)/stamps/cts.md5
 
 # Setup and hold repair of the shift mode on the built tree, so that the route takes its new cells
 $(TOP)/stamps/cts_shift.md5: private SETTINGS = TOP_CTS_HOLD_MARGIN=$(TOP_CTS_HOLD_MARGIN) $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/cts_shift.md5: $(TOP)/5_cts.odb flow/top/cts_shift.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc \
+$(TOP)/stamps/cts_shift.md5: $(TOP)/5_cts.odb flow/top/cts_shift.tcl flow/top/channels.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc \
     $(COMMON) FORCE
 	$(checksum)
 
@@ -204,7 +208,7 @@ export TOP_LAYER_ADJUSTMENT
 
 $(TOP)/stamps/grt.md5: private SETTINGS = TOP_LAYER_ADJUSTMENT=$(TOP_LAYER_ADJUSTMENT) TOP_SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) \
   $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/grt.md5: $(TOP)/5_0_shift.odb flow/top/global_route.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/grt.md5: $(TOP)/5_0_shift.odb flow/top/global_route.tcl flow/top/channels.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt.md5
