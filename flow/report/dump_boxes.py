@@ -17,6 +17,28 @@ def micron_box(box):
     return [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]
 
 
+# Outline a hardened block by its abstract's OVERLAP shapes, so that an L shows its notch
+def block_outline(inst):
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    origin = inst.getBBox()
+    orient = inst.getOrient()
+    rects = []
+    for shape in master.getObstructions():
+        if shape.getTechLayer().getName() != "OVERLAP":
+            continue
+        x1, y1, x2, y2 = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+        if orient in ("MY", "R180"):
+            x1, x2 = width - x2, width - x1
+        if orient in ("MX", "R180"):
+            y1, y2 = height - y2, height - y1
+        if orient not in ("R0", "MY", "MX", "R180"):
+            sys.exit(f"dump_boxes: {inst.getName()} has orientation {orient}")
+        rects.append([(origin.xMin() + x1) / dbu, (origin.yMin() + y1) / dbu,
+                      (origin.xMin() + x2) / dbu, (origin.yMin() + y2) / dbu])
+    return rects or [micron_box(origin)]
+
+
 # Group cells by the unit that holds them
 # Physical cells (taps, fill) are left out, and a hardened block keeps its own name.
 cells = {}
@@ -25,7 +47,7 @@ for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         blocks.append({"name": inst.getName(), "box": micron_box(inst.getBBox()),
-                       "orient": inst.getOrient()})
+                       "orient": inst.getOrient(), "outline": block_outline(inst)})
         continue
     if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
         continue

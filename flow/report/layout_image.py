@@ -38,7 +38,10 @@ if picture.get("outline"):
 else:
     top.shapes(layer_of["outline"]).insert(box(picture["die"]))
 for hard in picture["blocks"]:
-    top.shapes(layer_of["blocks"]).insert(box(hard["box"]))
+    outline = kdb.Region()
+    for coordinates in hard.get("outline", [hard["box"]]):
+        outline.insert(kdb.Box(*(round(value / layout.dbu) for value in coordinates)))
+    top.shapes(layer_of["blocks"]).insert(outline.merged())
     x0, y0, x1, y1 = hard["box"]
     top.shapes(layer_of["blocks"]).insert(kdb.DText(hard["name"], (x0 + x1) / 2, (y0 + y1) / 2))
 

@@ -1,8 +1,8 @@
 # Central channel repeaters
 
-# Move the resizer's repeaters beside the tile bodies in the central channel to the nearest lane
+# Move repeaters or clock buffers beside the tile bodies in the central channel to the nearest lane
 # The match is on the leaf name, since the resizer names the repeaters of a unit's nets inside the unit.
-proc clear_central_channel {} {
+proc clear_central_channel {{pattern {^(wire|max_length|load_slew|split|rebuffer)[0-9]}}} {
   set block [ord::get_db_block]
   set tile_boxes [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -19,7 +19,7 @@ proc clear_central_channel {} {
   set moved 0
   foreach inst [$block getInsts] {
     set leaf [lindex [split [$inst getName] /] end]
-    if {![regexp {^(wire|max_length|load_slew|split|rebuffer)[0-9]} $leaf]} continue
+    if {![regexp $pattern $leaf]} continue
     lassign [$inst getLocation] x y
     if {$x < $central_low || $x >= $central_high} continue
     if {!(($y > $south_low && $y < $south_high) || ($y > $north_low && $y < $north_high))} continue

@@ -27,6 +27,13 @@ puts "cts: [llength [get_cells -hierarchical -filter "ref_name == $clock_gate_ce
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 16 -repair_clock_nets
 puts "cts: [llength [get_cells -hierarchical clkbuf*]] clock buffers"
+
+# Move the tree's buffers out of the central channels
+# The tree builder puts the upper levels near the middle of the die, in the channel between the middle columns,
+# and their nets to the pockets then cross tile bodies: two of them carried 510 cells of overflow in a short
+# global route of run top-route-12.
+source [file dirname [info script]]/channels.tcl
+puts "cts: [clear_central_channel {^(clkbuf|delaybuf)_}] clock buffers moved out of the central channels"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -214,7 +221,6 @@ report_slack "tree"
 # Run top-route-5 read 1,326 slew misses at SS on its extracted wires, most on the scan enable's tree and on
 # the pockets' lane registers, which the placement stage had repaired on its estimate.
 repair_design -slew_margin 20 -cap_margin 20
-source [file dirname [info script]]/channels.tcl
 puts "cts: [clear_central_channel] repeaters moved out of the central channels"
 
 # Repair setup, then hold with a margin for the extracted wires
