@@ -327,9 +327,9 @@ Sizes and floorplan
 The synthesis of the frozen RTL sets the sizes below. Four patterns
 (``NUM_PATTERNS`` = 4) come nearest the planned 27,000 cells a tile, although
 every allowed setting lies above it, so the tile's estimate is now 45,000 cells.
-The top's row comes from the synthesis of run top-route-11, after the coefficient
-offer was narrowed (see Lane budget). The figures come from the synthesis runs recorded in the run log, and the
-floorplan scripts derive the outline and the die from them at every build.
+The top's row comes from the synthesis of run top-route-12, after the
+coefficient offer was narrowed (see Lane budget). The figures come from the
+synthesis runs recorded in the run log, and the floorplan scripts derive the outline and the die from them at every build.
 
 .. list-table::
    :header-rows: 1
@@ -343,13 +343,13 @@ floorplan scripts derive the outline and the die from them at every build.
      - 4,156
      - 5,509 um2
    * - top's own logic
-     - 13,938
-     - 2,468
-     - 1,847 um2
+     - 15,830
+     - 3,280
+     - 2,144 um2
    * - whole block, eight tiles and the top
-     - 374,866
-     - 35,716
-     - 45,919 um2
+     - 376,758
+     - 36,528
+     - 46,216 um2
 
 The tile's outline is sized from its cell area after the scan swap
 (5,812 um2), with 4% added for the clock tree, hold buffers and repair, which
@@ -366,7 +366,7 @@ carries the south tiles' input lanes and the coefficient broadcast between the
 west and east pockets, and at 5 um its horizontal layers overflowed in global
 route. Each pair's two notches and the channel between them form a pocket of
 about 105 x 42 um. Tile k's 16 scan chains hold about 260 flops each, and
-the top's 13 chains 189 or 190 (2,458 scan flops), under the limit of 320. No top chain starts or ends on an
+the top's 13 chains 251 or 252 (3,270 scan flops), under the limit of 320. No top chain starts or ends on an
 APB register, which runs on ``pclk`` in the functional mode, or ends on a
 synchronizer's first stage.
 

@@ -160,3 +160,20 @@ bench passed (11 of 11 runs) on the change, after a first version of it that
 left one slot's read-back at the narrower width failed every run. Synthesis
 gives 14,122 cells (14,168 before) and the same 3,878 flops, since it had
 already tied the field's registers off.
+
+``eec_adapt``, ``eec_distribute`` and ``eec_top``, commit 47e827f. Reason:
+the top's global route, which left overflow after 50 extra iterations in run
+``top-route-9``, because the south margin between the south pockets held 427
+nets against 442 tracks, 289 of them the coefficient offer (the record of
+runs ``top-route-10`` to ``top-route-12``, and the specification's Lane
+budget). The adaptation now offers C, T and C * C (47 bits), and each pocket
+registers them and, one edge later in a second bank, the rest of the set that
+it derives from them, so that the tile pins are still driven from registers.
+The set at every tile pin at every edge where a tile takes it is unchanged
+(41,168 samples compared before and after, and an exhaustive comparison of the
+derivation with the old set). The bench passed 16 of 16 items, and coverage
+and mutants passed with one new survivor (93, the second bank's enable
+inverted, which loads the bank one edge later, still before the first tile
+copy takes it). Synthesis gives 15,830 cells and 3,280 flops (14,122 and
+3,878 before), and the top's global route of run ``top-route-12`` ends with
+no overflow.

@@ -339,8 +339,9 @@ clocks.
    * - top-route-9
      - top
      - 863c2db
-     - shift repair with the central channels' repeaters moved; full global
-       route not finished at the commit
+     - shift repair with the central channels' repeaters moved; the full
+       global route left overflow after 50 extra iterations (3 h 15 min) and
+       was stopped (top-route-11.rst)
      - +6.8 (after the shift repair)
      - 0
      - +15.6
@@ -360,3 +361,40 @@ clocks.
      -
      -
      - README, Using it
+   * - top-route-10
+     - top
+     - 74446c6 and a placement change that was not kept
+     - threshold and C repeaters moved to the channel between the rows;
+       rejected at a two-iteration global route
+     -
+     -
+     -
+     - 8,532 (two iterations)
+     -
+     -
+     - top-route-11.rst
+   * - top-route-11
+     - top
+     - 47e827f
+     - C, T and C * C offered; tree stage at hold margins of 30 and 15 ps
+       (10,214 and 5,462 hold buffers); shift repair
+     - -6.8 (shift, 15 ps margin)
+     - -50.7
+     - -14.5
+     - 1,614 (two iterations); 1,791 on the placed database against 6,200
+       for top-route-9
+     -
+     -
+     - top-route-11.rst
+   * - top-route-12
+     - top
+     - 1db9b6e
+     - second bank in the pockets, central channels cleared after every
+       repair; global route with no overflow and its repair
+     - +0.3 (global route, repaired)
+     - 0
+     - +15.0
+     - 0
+     -
+     -
+     - top-route-11.rst
