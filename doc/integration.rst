@@ -51,6 +51,69 @@ drive ``scan_in`` and strobe ``scan_out`` of those chains against the
 generated clock ``scan_clk_tile<k>`` of the shift constraints. ``scan_phase``
 tells you where the phase counter stands.
 
+Clock constraints
+~~~~~~~~~~~~~~~~~
+
+The top's constraints are in ``flow/sdc/eec_top.{func,shift,capture}.sdc``,
+with the uncertainty and derates of ``eec_top.common.sdc`` in every mode. The
+table lists each clock, case analysis and exception with its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraint
+     - reason
+   * - all
+     - ``clk``, 888.8 ps, on the port ``clk``
+     - the datapath clock at 1.125 GHz
+   * - func
+     - ``pclk``, 5.0 ns, on the port ``pclk``
+     - the APB clock, asynchronous to ``clk``
+   * - func
+     - ``test_mode`` and ``scan_en`` at 0
+     - the functional mode
+   * - func
+     - ``set_max_delay 888.8 -ignore_clock_latency`` between ``pclk`` and
+       ``clk`` both ways, and no hold check between them
+     - the crossings are toggles through two-flop synchronizers with held
+       data, which one ``clk`` period bounds, and the clocks have no phase
+       relation
+   * - func, capture
+     - no setup check from ``scan_in`` or to ``scan_out``
+     - the chains move data only in shift, where the phase clocks time them;
+       hold stays checked
+   * - shift
+     - ``scan_clk_tile``\ k on the stagger gate of tile k in its pocket
+       (``u_dist01``, ``u_dist23``, ``u_dist45`` or ``u_dist67``,
+       ``u_stagger_gate_even`` or ``_odd``, pin ``GCLK``), from ``clk`` with
+       edges 2k+1, 2k+2 and 2k+17
+     - tile k's gate opens only in phase k of the counter, so the tile sees one
+       ``clk`` pulse in eight, k periods after phase 0, on a period of
+       7,110.4 ps
+   * - shift
+     - ``scan_clk_top`` on ``u_top_clock_gate/u_icg/GCLK``, from ``clk`` with
+       edges 1, 2 and 17
+     - the top's gate opens in phase 0 with tile 0's
+   * - shift
+     - ``test_mode`` and ``scan_en`` at 1
+     - both change only while ``clk`` is stopped
+   * - shift, capture
+     - ``psel`` and ``penable`` at 0, ``presetn`` at 1, ``pclk`` at 0
+     - the tester holds the APB control, and the APB clock mux passes the
+       top's gated ``clk`` in both test modes, so ``pclk`` starts no path
+   * - shift, capture
+     - ``set_max_delay 2000`` to ``prdata``, ``pready`` and ``pslverr``
+     - these outputs carry no function in the test modes and are strobed
+       2.0 ns after the ``clk`` pulse, more than a period
+   * - capture
+     - ``test_mode`` at 1, ``scan_en`` at 0
+     - the capture mode
+   * - capture
+     - no path from a register to any ``SI`` pin
+     - with ``scan_en`` at 0 every scan flop of the top samples ``D``, which
+       ``make capture-enable`` checks pin by pin
+
 Power
 -----
 
