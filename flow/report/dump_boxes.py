@@ -57,6 +57,8 @@ for inst in block.getInsts():
         unit = "clock gates"
     if master.getName().startswith(("BUF", "INV", "HB")) and "/" not in name:
         unit = "buffers"
+    if unit.startswith(("clkbuf", "delaybuf", "clkload")):
+        unit = "clock buffers"
     cells.setdefault(unit, []).append(micron_box(inst.getBBox()))
 
 die = block.getDieArea()
