@@ -354,8 +354,11 @@ Findings on the landed design
      - The README's tile picture is of run ``tile-route-2``, and the top's
        picture draws each tile as its whole box.
      - minor
-     - Open.
-     - none yet
+     - The pictures draw a hardened block by its abstract's OVERLAP shapes,
+       and the README shows the tile of run ``tile-route-3`` and the top of
+       run ``top-route-12`` after global route. Open: a picture of a routed
+       top on the current RTL.
+     - pictures in ``runs/img/``
 
 Review of the narrowed coefficient offer
 ----------------------------------------
