@@ -355,9 +355,8 @@ Findings on the landed design
        picture draws each tile as its whole box.
      - minor
      - The pictures draw a hardened block by its abstract's OVERLAP shapes,
-       and the README shows the tile of run ``tile-route-3`` and the top of
-       run ``top-route-12`` after global route. Open: a picture of a routed
-       top on the current RTL.
+       and the README shows the routed tile of run ``tile-route-3`` and the
+       routed top of run ``top-route-12``.
      - pictures in ``runs/img/``
 
 Review of the narrowed coefficient offer

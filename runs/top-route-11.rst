@@ -189,3 +189,42 @@ The top then holds 27,813 cells of its own (0.9% SLVT), against the ceiling of
 Not checked here: the shift stage's remaining hold miss at FF (-3.1 ps) is
 left to the shift round on the extracted wires, and the tree stage's setup
 miss (-10.1 ps at SS) was mended by the global route stage's repair.
+
+Detailed route of run top-route-12
+----------------------------------
+
+The detailed route (``make TOP=build/eec_top12 build/eec_top12/5_2_route.odb``,
+twelve threads, six passes) took 77.8 minutes, against two passes of about
+39 minutes each in run ``top-route-4``, and left 180 markers with no antenna
+violation::
+
+   [INFO DRT-0199]   Number of violations = 11759.
+   [INFO DRT-0199]   Number of violations = 2651.
+   [INFO DRT-0199]   Number of violations = 2325.
+   [INFO DRT-0199]   Number of violations = 297.
+   [INFO DRT-0199]   Number of violations = 185.
+   [INFO DRT-0199]   Number of violations = 180.
+
+Of the 180, 71 are M6 shorts, all where top wires on M6 end at a tile's L:
+the notch walls (x = 102.3, 209.3, 413.4 and 520.3 um), the notch ceilings
+and the tiles' sides at the channels (x = 150.9 and 462.0 um). Each is a short
+against the M6 blockage that the flow draws over the L, or against the tile's
+own VDD or VSS on M6 at its edge::
+
+   violation type: Short | srcs: obstruction:  net:net2532 | bbox = (413.2370, 41.0240) - (413.4240, 41.0560) on Layer M6
+   violation type: Short | srcs: net:VDD net:net2532 | bbox = (413.2370, 41.0250) - (413.3520, 41.0560) on Layer M6
+
+The rest are 37 metal spacings (19 on M3, mostly against the rails), 22 cut
+shorts on V2 to V5, and 21 end-of-line and cut-spacing markers. These are the
+same M6 shorts at the tile edges as in run ``top-route-5`` (298 markers), and
+they are not fixed here.
+
+The extracted top before its repair rounds reads, in func::
+
+   finish: slow setup WNS -54.2 ps, TNS -694.4 ps, hold WNS 2.4 ps, TNS 0.0 ps
+   finish: fast setup WNS 132.2 ps, TNS 0.0 ps, hold WNS -7.5 ps, TNS -89.6 ps
+
+The setup misses are the equalizer lanes into the south-east pocket's lane
+registers (``eq_data[158]`` into ``u_dist23/blk_data[18]`` at -54.2 ps),
+behind the tree stage's hold buffers. In run ``top-route-5`` the same point
+read -7.7 ps of setup and -49.1 ps of hold.
