@@ -390,11 +390,13 @@ clocks.
      - top
      - 1db9b6e
      - second bank in the pockets, central channels cleared after every
-       repair; global route with no overflow and its repair
-     - +0.3 (global route, repaired)
+       repair; global route with no overflow and its repair; detailed route
+       in six passes (78 min) and extraction; the functional repair round
+       was still running at the commit
+     - -54.2 (extracted, func)
+     - -694.4
+     - -7.5 (FF, extracted)
      - 0
-     - +15.0
-     - 0
-     -
-     -
+     - 180 router markers
+     - 3,586.6 (top's own cells)
      - top-route-11.rst
