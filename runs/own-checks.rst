@@ -498,3 +498,28 @@ worst hold in shift at FF is now on an equalizer lane into ``u_dist01``
 the coefficient broadcast into ``u_dist45`` that the flow's own extracted
 timing shows too (-196.9 ps). The top has had no hold round on its routed
 wires, which the tile needed as well.
+
+Flat timing on run top-route-12
+-------------------------------
+
+``make flat-sta`` on the final tile (run ``tile-route-3``) and the extracted
+top of run ``top-route-12`` before its repair rounds
+(``FLAT_TOP_NETLIST=build/eec_top12/5_3_extract.v`` and its SS and FF
+parasitics), at commit cb51ef1, three sessions at a time, each 6 to 9
+minutes. Shift at SS passed and the other five sessions failed, with no
+unconstrained endpoint (ps)::
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS  hold top>tile  tile>top  tile>tile  in tile  in top
+   func     SS          -13.1      -13.1     -28.2    -822.5          -28.2      42.2       none     19.9   -20.3
+   func     FF          162.8        0.0     -20.8   -1816.2          -20.8       7.1       none      4.9   -19.1
+   shift    SS           26.9        0.0       9.9       0.0           37.8      75.6       none     19.9     9.9
+   shift    FF          212.3        0.0     -23.3    -206.5            5.0      28.5       none      4.9   -23.3
+   capture  SS          -15.6      -17.6     -28.2    -827.6          -28.2      42.2       none     19.9   -22.9
+   capture  FF          163.1        0.0     -20.8   -1863.1          -20.8       7.1       none      4.9   -20.7
+
+Against run ``top-route-4`` the functional setup miss went from -196.9 to
+-13.1 ps and the worst hold from -120.0 to -28.2 ps. Hold inside the tiles is
+met. The remaining misses are hold from the top into the tiles and inside the
+top, which the repair rounds on the extracted wires are for; those rounds had
+not finished on this run (the record of runs ``top-route-10`` to
+``top-route-12``).

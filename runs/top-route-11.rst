@@ -228,3 +228,15 @@ The setup misses are the equalizer lanes into the south-east pocket's lane
 registers (``eq_data[158]`` into ``u_dist23/blk_data[18]`` at -54.2 ps),
 behind the tree stage's hold buffers. In run ``top-route-5`` the same point
 read -7.7 ps of setup and -49.1 ps of hold.
+
+The functional repair round (``5_4_hold``) started on the extracted top at
+23:56 and moved the root registers' tap (594.7 to 546.0 ps against a mean of
+540.3 ps). Its next step resizes the leaf drivers of the port registers one
+leaf at a time and judges each change on all 1,252 port registers; the first
+leaf took 29 minutes::
+
+   hold: 1252 port registers on 95 leaves, 175 more than 40 ps from the mean at SS, the worst 60.4 ps
+   hold: leaf clknet_leaf_20_clk_top_regs 48.6 ps off, clkbuf_leaf_20_clk_top_regs from BUFx8_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, now 159 over 40 ps, the worst 60.4 ps
+
+The round was still in that step at the stop, so neither repair round, the
+GDS nor the sign-off of this run exists.
