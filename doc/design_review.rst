@@ -347,9 +347,12 @@ Findings on the landed design
      - none yet
    * - C4
      - The repair rounds on the extracted wires have not finished a route.
+       On run ``top-route-12`` the functional round's resizing of the port
+       registers' leaf drivers, which re-times the design after each leaf,
+       took 29 minutes for the first of up to 95 leaves.
      - serious
      - Open.
-     - none yet
+     - run ``top-route-12``, functional round
    * - C5
      - The README's tile picture is of run ``tile-route-2``, and the top's
        picture draws each tile as its whole box.
