@@ -238,5 +238,5 @@ leaf took 29 minutes::
    hold: 1252 port registers on 95 leaves, 175 more than 40 ps from the mean at SS, the worst 60.4 ps
    hold: leaf clknet_leaf_20_clk_top_regs 48.6 ps off, clkbuf_leaf_20_clk_top_regs from BUFx8_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, now 159 over 40 ps, the worst 60.4 ps
 
-The round was still in that step at the stop, so neither repair round, the
-GDS nor the sign-off of this run exists.
+The round was stopped in that step after 30 minutes, so neither repair round,
+the GDS nor the sign-off of this run exists.
