@@ -392,7 +392,7 @@ clocks.
      - second bank in the pockets, central channels cleared after every
        repair; global route with no overflow and its repair; detailed route
        in six passes (78 min) and extraction; the functional repair round
-       was still running at the commit
+       was stopped in its leaf step after 30 minutes
      - -54.2 (extracted, func)
      - -694.4
      - -7.5 (FF, extracted)
