@@ -400,3 +400,15 @@ clocks.
      - 180 router markers
      - 3,586.6 (top's own cells)
      - top-route-11.rst
+   * - make ci
+     - both
+     - 2e524fc
+     - bench, coverage and mutants at both levels on the narrowed offer; both
+       flows through placement, 29 minutes on a clean clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
