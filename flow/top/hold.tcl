@@ -38,6 +38,41 @@ proc report_slack {label} {
 }
 report_slack "extracted"
 
+# Nets with the input's router markers
+# The detailed route leaves markers that its passes did not clear (run top-route-12: 180, 71 of them M6 shorts
+# where a top wire ends inside a tile's L). Their nets are unrouted with the round's own changes, so that the
+# round's route lays them again from new guides.
+set marker_report [expr {$mode eq "func" ? "$reports/route_drc.rpt" : "$reports/hold_func_drc.rpt"}]
+# A route that ends with no marker may leave no report; like the round's own count below, that reads as none.
+set marker_nets [dict create]
+set marker_lines {}
+if {[file exists $marker_report]} {
+  set channel [open $marker_report]
+  set marker_lines [split [read $channel] "\n"]
+  close $channel
+} else {
+  puts "hold: no router report $marker_report, so no marker nets"
+}
+foreach line $marker_lines {
+  if {![regexp {^\s*srcs:} $line]} {
+    continue
+  }
+  foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "hold: marker net $name of $marker_report is not in the database"
+    }
+    dict set marker_nets [$net getName] 1
+  }
+}
+puts "hold: [dict size $marker_nets] signal nets with router markers in $marker_report"
+
 # Repair on the extracted wires
 # In run top-route-4 the global route's estimate read hold at FF 37.8 ps better than extraction (-36.3 against
 # -74.1 ps, on scan hops between the lane registers of u_dist01, whose leaf clock nets came out longer than
@@ -213,88 +248,108 @@ if {$mode eq "func"} {
   # Port registers must lie within 5% of the period (44.4 ps) of the mean clock arrival at every corner. After
   # the route a few leaves of the tree come out late or early as a group (run top-route-4: a leaf of u_dist01
   # 232 ps late behind a chain of long-wire buffers). The driver of each leaf whose port registers lie within
-  # 3 ps of the limit on average is resized by up to three steps wherever that brings the port registers nearer
-  # the mean at SS. A change is judged on every port register, since a larger driver loads its parent and delays
-  # its sibling leaves (run top-route-5: judged on its own leaf alone, sizing up nine leaves of u_dist01 took the
-  # port registers past 44.4 ps from 2 to 19). Each judgement times the whole top, about a minute, so only the
-  # leaves nearest the limit are tried.
+  # 3 ps of the limit on average is resized by up to three steps, in its own threshold voltage, wherever that
+  # brings the port registers nearer the mean at SS. A change is judged on every port register against the
+  # mean of all the top's registers, since a larger driver loads its parent and delays its sibling leaves (run
+  # top-route-5: judged on its own leaf alone, sizing up nine leaves of u_dist01 took the port registers past
+  # 44.4 ps from 2 to 19). Each judgement reads every register's clock arrival from one timing update: read pin
+  # by pin, with a slack query each, one judgement took 34 s and the first leaf of run top-route-12 29 minutes.
   set port_pins {}
   set leaves [dict create]
   dict for {name inst} $port_registers {
-    set pin [get_pins [string map {\\ {}} $name]/CLK]
+    set pin [get_full_name [get_pins [string map {\\ {}} $name]/CLK]]
     lappend port_pins $pin
     dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin
   }
-  proc port_skew {pins mean} {
+  proc clock_times {} {
+    # The SS arrival in ps of every register of clk, by pin name, and their mean, as mean_clock_arrival takes it
+    set all [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $all clk]} {
+      error "hold: no register arrival on clk"
+    }
+    set times [dict create]
+    set total 0.0
+    dict for {pin corners} [dict get $all clk] {
+      set time [sta::time_sta_ui [dict get $corners slow]]
+      dict set times [get_full_name $pin] $time
+      set total [expr {$total + $time}]
+    }
+    return [list [expr {$total / [dict size $times]}] $times]
+  }
+  proc port_skew {pins} {
+    lassign [clock_times] mean times
     set over 0
     set worst 0.0
     foreach pin $pins {
-      set offset [expr {abs([root_arrival $pin] - $mean)}]
+      if {![dict exists $times $pin]} {
+        error "hold: no clk arrival at port register $pin"
+      }
+      set offset [expr {abs([dict get $times $pin] - $mean)}]
       if {$offset > 40.0} {
         incr over
       }
       set worst [expr {max($worst, $offset)}]
     }
-    return [list $over $worst]
+    return [list $over $worst $mean $times]
   }
   proc skew_better {trial best} {
     lassign $trial trial_over trial_worst
     lassign $best best_over best_worst
     return [expr {$trial_over < $best_over || ($trial_over == $best_over && $trial_worst < $best_worst - 0.5)}]
   }
-  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
-    BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  set mean [mean_clock_arrival clk slow]
-  set skew [port_skew $port_pins $mean]
-  puts [format "hold: %d port registers on %d leaves, %d more than 40 ps from the mean at SS, the worst %.1f ps" \
-    [llength $port_pins] [dict size $leaves] {*}$skew]
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  set skew [port_skew $port_pins]
+  lassign $skew over worst mean times
+  puts [format "hold: %d port registers on %d leaves, %d more than 40 ps from the mean of %.1f ps at SS, the worst %.1f ps" \
+    [llength $port_pins] [dict size $leaves] $over $mean $worst]
   set ranked {}
   dict for {name pins} $leaves {
     set total 0.0
     foreach pin $pins {
-      set total [expr {$total + [root_arrival $pin] - $mean}]
+      set total [expr {$total + [dict get $times $pin] - $mean}]
     }
-    lappend ranked [list [expr {abs($total / [llength $pins])}] $name]
+    lappend ranked [list [expr {$total / [llength $pins]}] $name]
   }
   set resized 0
-  foreach entry [lsort -real -decreasing -index 0 $ranked] {
-    lassign $entry offset name
-    if {$offset < 41.5} {
+  set trials 0
+  foreach entry [lsort -real -decreasing -index 0 [lmap entry $ranked {list [expr {abs([lindex $entry 0])}] {*}$entry}]] {
+    lassign $entry distance offset name
+    if {$distance < 41.5} {
       break
     }
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
-    foreach inst [list $driver] {
-      set master [[$inst getMaster] getName]
-      set flavour [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
-      if {[lsearch -exact $sizes $flavour] < 0} {
-        continue
-      }
-      set cell [get_cells [string map {\\ {}} [$inst getName]]]
-      set best $master
-      set index [lsearch -exact $sizes $flavour]
-      set late [expr {[root_arrival [lindex [dict get $leaves $name] 0]] > $mean}]
-      set candidates [expr {$late ? [lrange $sizes $index+1 $index+3] : [lreverse [lrange $sizes $index-3 $index-1]]}]
-      foreach size $candidates {
-        replace_cell $cell $size
-        set trial [port_skew $port_pins $mean]
-        if {[skew_better $trial $skew]} {
-          set best $size
-          set skew $trial
-        }
-      }
-      replace_cell $cell $best
-      if {$best ne $master} {
-        incr resized
-        puts [format "hold: leaf %s %.1f ps off, %s from %s to %s, now %d over 40 ps, the worst %.1f ps" \
-          $name $offset [$inst getName] $master $best {*}$skew]
+    set inst [[[$block findNet $name] getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF[^_]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour]} {
+      puts "hold: leaf $name driven by $master, not resized"
+      continue
+    }
+    set index [lsearch -exact $sizes $size]
+    if {$index < 0} {
+      puts "hold: leaf $name driven by $master, not resized"
+      continue
+    }
+    set cell [get_cells [string map {\\ {}} [$inst getName]]]
+    set best $master
+    set candidates [expr {$offset > 0 ? [lrange $sizes $index+1 $index+3] : [lreverse [lrange $sizes $index-3 $index-1]]}]
+    foreach candidate $candidates {
+      replace_cell $cell ${candidate}_$flavour
+      set trial [port_skew $port_pins]
+      incr trials
+      if {[skew_better $trial $skew]} {
+        set best ${candidate}_$flavour
+        set skew $trial
       }
     }
+    replace_cell $cell $best
+    if {$best ne $master} {
+      incr resized
+      puts [format "hold: leaf %s %+.1f ps off, %s from %s to %s, now %d over 40 ps, the worst %.1f ps" \
+        $name $offset [$inst getName] $master $best {*}[lrange $skew 0 1]]
+    }
   }
-  set mean [mean_clock_arrival clk slow]
-  lassign [port_skew $port_pins $mean] over worst
-  puts [format "hold: %d clock drivers resized, %d port registers more than 40 ps from the mean of %.1f ps at SS, the worst %.1f ps" \
-    $resized $over $mean $worst]
+  lassign [port_skew $port_pins] over worst mean
+  puts [format "hold: %d clock drivers resized in %d trials, %d port registers more than 40 ps from the mean of %.1f ps at SS, the worst %.1f ps" \
+    $resized $trials $over $mean $worst]
 
   repair_design -slew_margin 10 -cap_margin 10
 }
@@ -346,6 +401,15 @@ foreach inst [$block getInsts] {
 foreach name $tap_nets {
   dict set touched $name [$block findNet $name]
 }
+set rerouted 0
+foreach name [dict keys $marker_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    incr rerouted
+  }
+}
+puts "hold: $rerouted more nets unrouted for their router markers"
 set unrouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
