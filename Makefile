@@ -31,6 +31,7 @@ include flow/tile/tile.mk
 -include flow/top/top.mk
 -include flow/scan/scan.mk
 -include flow/checks/checks.mk
+-include flow/top/views.mk
 
 # ---------------------------------------------------------------- sign-off
 
