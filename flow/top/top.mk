@@ -248,7 +248,7 @@ $(TOP_EXTRACT) &: $(TOP)/stamps/extract.md5
 
 # Setup and hold repair on the extracted wires, in the functional mode and then in shift, each round routing its
 # changes
-hold-top: $(TOP)/5_5_shift.odb
+hold-top: $(TOP)/5_6_skew.odb
 
 $(TOP)/stamps/hold.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) \
   $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
@@ -267,6 +267,15 @@ $(TOP)/5_5_shift.odb: $(TOP)/stamps/shift.md5
 	$(call top_stage,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_hold.odb HOLD_OUTPUT=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
 
+# Port-register skew by the clock buffers' threshold voltage, which needs no new routing
+$(TOP)/stamps/skew.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/skew.md5: $(TOP)/5_5_shift.odb flow/top/skew.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP)/5_6_skew.odb: $(TOP)/stamps/skew.md5
+	$(call top_stage,5_6_skew,SKEW_INPUT=$(TOP)/5_5_shift.odb SKEW_OUTPUT=$@ \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/skew.tcl)
+
 # Fill, final database, netlist and parasitics, then the GDS with the kit's cells and the tile's layout
 TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v \
   $(foreach corner,SS TT FF,$(TOP)/6_final_$(corner).spef)
@@ -274,11 +283,11 @@ TOP_FINAL := $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v \
 finish-top: $(TOP)/6_final.gds
 
 $(TOP)/stamps/finish.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/finish.md5: $(TOP)/5_5_shift.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/finish.md5: $(TOP)/5_6_skew.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP_FINAL) &: $(TOP)/stamps/finish.md5
-	$(call top_stage,6_finish,FINISH_INPUT=$(TOP)/5_5_shift.odb FINISH_STEM=6_final \
+	$(call top_stage,6_finish,FINISH_INPUT=$(TOP)/5_6_skew.odb FINISH_STEM=6_final \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/finish.tcl)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/stream.py $(wildcard $(TILE_GDS))

@@ -1,0 +1,246 @@
+# Top port-register skew by clock buffer threshold voltage
+
+set ::env(CORNERS) "slow fast"
+source [file dirname [info script]]/../common/read_liberty.tcl
+read_liberty -corner slow $::env(TILE_TREE_LIB_SLOW)
+read_liberty -corner fast $::env(TILE_TREE_LIB_FAST)
+read_db $::env(SKEW_INPUT)
+set build $::env(TOP_BUILD)
+set block [ord::get_db_block]
+
+# Time the functional mode on the extracted wires
+# The repair rounds' new nets are not in the extraction and carry no wire. They are data nets, apart from the
+# root registers' tap, so the clock arrivals at the port registers are read on extracted wires.
+read_spef -corner slow $build/5_3_extract_SS.spef
+read_spef -corner fast $build/5_3_extract_FF.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FUNC)
+source [file dirname [info script]]/flow_modes.tcl
+read_spef -corner slow $build/5_3_extract_SS.spef
+read_spef -corner fast $build/5_3_extract_FF.spef
+foreach corner {slow fast} {
+  puts [format "skew: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+
+# Find the port registers
+# These are the registers that an equalizer, reset or FEC port reaches through buffers and logic alone.
+set port_registers [dict create]
+foreach direction {input output} patterns {{eq_data* eq_valid rst_n} {fec_data* fec_valid scan_phase}} {
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend frontier [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] != ($direction eq "input")} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        dict set port_registers [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next eq "NULL" || [$next getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {($direction eq "input" && [$other isOutputSignal]) || ($direction eq "output" && [$other isInputSignal])} {
+          lappend frontier $next
+        }
+      }
+    }
+  }
+}
+set port_pins {}
+set leaves [dict create]
+dict for {name inst} $port_registers {
+  set pin [get_full_name [get_pins [string map {\\ {}} $name]/CLK]]
+  lappend port_pins $pin
+  dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $pin
+}
+
+# Read every register's clock arrival at both corners from one timing update
+proc clock_times {} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all clk]} {
+    error "skew: no register arrival on clk"
+  }
+  set result [dict create]
+  foreach corner {slow fast} {
+    set times [dict create]
+    set total 0.0
+    dict for {pin corners} [dict get $all clk] {
+      set time [sta::time_sta_ui [dict get $corners $corner]]
+      dict set times [get_full_name $pin] $time
+      set total [expr {$total + $time}]
+    }
+    dict set result $corner [list [expr {$total / [dict size $times]}] $times]
+  }
+  return $result
+}
+
+# Count the port registers more than 40 ps from the mean at either corner, and their excess over 38 ps
+proc port_skew {pins} {
+  set result [clock_times]
+  set over 0
+  set worst 0.0
+  set excess 0.0
+  foreach pin $pins {
+    set outside 0
+    foreach corner {slow fast} {
+      lassign [dict get $result $corner] mean times
+      if {![dict exists $times $pin]} {
+        error "skew: no clk arrival at port register $pin"
+      }
+      set offset [expr {abs([dict get $times $pin] - $mean)}]
+      set outside [expr {$outside || $offset > 40.0}]
+      set worst [expr {max($worst, $offset)}]
+      set excess [expr {$excess + max(0.0, $offset - 38.0)}]
+    }
+    incr over $outside
+  }
+  set slacks [list [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+  return [list $over $worst $result $excess $slacks]
+}
+
+# Keep a change that lowers the total excess without raising the worst register above 40 ps or the old worst
+# The stage comes after the hold repair, so a change may not take setup at SS or hold below zero, or lower it there.
+proc skew_better {trial best} {
+  lassign $trial trial_over trial_worst result trial_excess trial_slacks
+  lassign $best best_over best_worst result best_excess best_slacks
+  foreach trial_slack $trial_slacks best_slack $best_slacks {
+    if {$trial_slack < min($best_slack, 0.0) - 0.1} {
+      return 0
+    }
+  }
+  return [expr {$trial_excess < $best_excess - 0.5 && $trial_worst < max($best_worst, 40.0) + 0.1}]
+}
+
+# Offset of a leaf's port registers from the mean, the larger of the two corners
+proc leaf_offset {pins result} {
+  set largest 0.0
+  foreach corner {slow fast} {
+    lassign [dict get $result $corner] mean times
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [dict get $times $pin] - $mean}]
+    }
+    set offset [expr {$total / [llength $pins]}]
+    if {abs($offset) > abs($largest)} {
+      set largest $offset
+    }
+  }
+  return $largest
+}
+
+# Swap the threshold voltage of the clock buffers above the leaves that lie off the mean
+# After the route, whole branches of the tree come out late (run top-route-12: 171 port registers on eleven
+# leaves 45 to 60 ps after the mean at SS, below two long-wire buffers whose nets reach leaves 100 um away).
+# Resizing a leaf driver loads the shared long net and delays its siblings, so the buffers keep their size and
+# footprint and change flavour instead: SLVT for a late leaf, RVT for an early one. A swap needs no new routing.
+# It is tried on the leaf's driver and then up to six levels above it. Judged by the count of registers over
+# 40 ps alone, a swap that brought a leaf from 48 to 44 ps was refused, and one that took another leaf from 50
+# to 60 ps was kept, so a swap is kept where the port registers' total excess over 38 ps falls and the worst
+# stays below 40 ps or the worst before it.
+set skew [port_skew $port_pins]
+lassign $skew over worst
+puts [format "skew: %d port registers on %d leaves, %d more than 40 ps from the mean at SS or FF, the worst %.1f ps" \
+  [llength $port_pins] [dict size $leaves] $over $worst]
+set swapped 0
+set trials 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set ranked {}
+  dict for {name pins} $leaves {
+    set offset [leaf_offset $pins [lindex $skew 2]]
+    lappend ranked [list [expr {abs($offset)}] $offset $name]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lassign $entry distance offset name
+    if {$distance < 36.0} {
+      break
+    }
+    set flavour [expr {$offset > 0 ? "SL" : "R"}]
+    set net [$block findNet $name]
+    for {set level 0} {$level < 7} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [$inst findITerm A]
+      set master [[$inst getMaster] getName]
+      if {$input eq "NULL" || $input eq "" || ![regexp {^((?:BUF|INV)[^_]+_ASAP7_75t)_([A-Z]+)$} $master -> base current]} {
+        break
+      }
+      set net [$input getNet]
+      if {$current eq $flavour} {
+        continue
+      }
+      set cell [get_cells [string map {\\ {}} [$inst getName]]]
+      replace_cell $cell ${base}_$flavour
+      set trial [port_skew $port_pins]
+      incr trials
+      if {[skew_better $trial $skew]} {
+        set skew $trial
+        incr swapped
+        puts [format "skew: leaf %s %+.1f ps off, %s from %s to %s, now %d over 40 ps, the worst %.1f ps" \
+          $name $offset [$inst getName] $master ${base}_$flavour {*}[lrange $skew 0 1]]
+      } else {
+        replace_cell $cell $master
+      }
+      if {abs([leaf_offset [dict get $leaves $name] [lindex $skew 2]]) < 36.0} {
+        break
+      }
+    }
+  }
+}
+lassign [port_skew $port_pins] over worst result
+puts [format "skew: %d buffers swapped in %d trials, %d port registers more than 40 ps from the mean at SS or FF, the worst %.1f ps" \
+  $swapped $trials $over $worst]
+
+# Report the leaves whose port registers stay over the limit of 44.4 ps
+foreach corner {slow fast} {
+  lassign [dict get $result $corner] mean times
+  set outside 0
+  dict for {name pins} $leaves {
+    set count 0
+    set largest 0.0
+    foreach pin $pins {
+      set offset [expr {[dict get $times $pin] - $mean}]
+      if {abs($offset) > 44.4} {
+        incr count
+      }
+      if {abs($offset) > abs($largest)} {
+        set largest $offset
+      }
+    }
+    if {$count} {
+      incr outside $count
+      puts [format "skew: %s leaf %s, %d of %d port registers over 44.4 ps, up to %+.1f ps" $corner $name $count [llength $pins] $largest]
+    }
+  }
+  puts [format "skew: %s mean %.1f ps, %d port registers over 44.4 ps from it" $corner $mean $outside]
+}
+foreach corner {slow fast} {
+  puts [format "skew: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+
+write_db $::env(SKEW_OUTPUT)
+puts "skew: wrote $::env(SKEW_OUTPUT)"
