@@ -259,12 +259,15 @@ $(TOP)/5_4_hold.odb: $(TOP)/stamps/hold.md5
 	$(call top_stage,5_4_hold,HOLD_MODE=func HOLD_INPUT=$(TOP)/5_3_extract.odb HOLD_OUTPUT=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
 
-$(TOP)/stamps/shift.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
+# The shift round's route is the top's last, so it is given more passes to clear the markers left before it. In
+# run top-route-12 the route's fifth and sixth passes took about two minutes each, on the regions with markers.
+TOP_SHIFT_DRT_END_ITER ?= 20
+$(TOP)/stamps/shift.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
 $(TOP)/stamps/shift.md5: $(TOP)/5_4_hold.odb flow/top/hold.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_5_shift.odb: $(TOP)/stamps/shift.md5
-	$(call top_stage,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_hold.odb HOLD_OUTPUT=$@ \
+	$(call top_stage,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_hold.odb HOLD_OUTPUT=$@ TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
 
 # Port-register skew by the clock buffers' threshold voltage, which needs no new routing
