@@ -351,8 +351,14 @@ Findings on the landed design
        registers' leaf drivers, which re-times the design after each leaf,
        took 29 minutes for the first of up to 95 leaves.
      - serious
-     - Open.
-     - run ``top-route-12``, functional round
+     - Fixed. Each judgement reads every register's clock arrival from one
+       timing update (36 trials in a few minutes), and both rounds route their
+       changes: the functional round left 170 markers, the shift round is
+       given passes up to 20. Resizing could not bring whole late branches
+       back, since a larger leaf driver loads the shared long-wire net above
+       it, so a stage after the rounds swaps the Vt of the clock buffers above
+       the late and early leaves, which needs no routing.
+     - run ``top-route-12``, both rounds and the skew stage
    * - C5
      - The README's tile picture is of run ``tile-route-2``, and the top's
        picture draws each tile as its whole box.

@@ -10,28 +10,59 @@ description, and the function in the specification.
 Views
 -----
 
-``make finish-tile views-tile`` writes the tile's views into
-``build/eec_tile/``. The top's views come from the same steps at the top, which
-are not written yet.
+``make views`` collects the views of both levels into ``build/views/eec_tile/``
+and ``build/views/eec_top/`` from the final databases, and checks them. It reads
+the levels' final files and never rebuilds them, so run ``make finish-tile
+views-tile finish-top`` first. Run it without ``-j``, because each Liberty
+corner is written in an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - top file
      - tile file
    * - layout
-     - ``6_final.gds``
+     - ``eec_top.gds``
+     - ``eec_tile.gds``
    * - abstract
-     - ``eec_tile.lef``
+     - ``eec_top.lef``, signal pins on M4 and M5 at the die edge, VDD and VSS
+       on the M9 straps, every routing layer obstructed
+     - ``eec_tile.lef``, the L on M1 to M6, VDD and VSS on M6
    * - timing
-     - ``eec_tile_{SS,TT,FF}.lib``, each written in a session with only its own
-       corner loaded
+     - ``eec_top_{SS,TT,FF}.lib``, functional mode, the tiles timed by their
+       own view of the same corner
+     - ``eec_tile_{SS,TT,FF}.lib``
    * - netlist
-     - ``6_final.v``
+     - ``eec_top.v``
+     - ``eec_tile.v``
    * - parasitics
-     - ``6_final_{SS,TT,FF}.spef``
+     - ``eec_top_{SS,TT,FF}.spef``, the top's own nets
+     - ``eec_tile_{SS,TT,FF}.spef``
    * - constraints
-     - ``flow/sdc/eec_tile.{func,shift,capture}.sdc``
+     - ``eec_top.{func,shift,capture}.sdc``
+     - ``eec_tile.{func,shift,capture}.sdc``
+
+Each Liberty view is written with only its own corner loaded, since with
+several corners loaded the fast view takes the slow clock-to-output and hides
+hold at the next level. The views' constraints give the clock ports no driving
+cell, because ``write_timing_model`` would add its delay to every arc. The
+check that ``make views`` runs fails on a missing or empty file, a LEF whose
+size differs from the die or that lacks a pin of the netlist, a Liberty cell
+without a pin of a port, and a clock-to-output that does not fall from SS to
+TT to FF.
+
+The constraints source the sign-off tool's ``sdc.tcl`` for
+``at_mean_arrival``, which gives each port budget against the layout's mean
+clock arrival. A chip flow without that tool must replace the reference pins
+with registers of its choosing.
+
+The top's Liberty carries the block's own clock tree in its arcs. Input hold
+arcs are large and positive (``eq_data[0]`` needs about 324 ps at SS and
+254 ps at FF on the extracted top before its repair rounds), and the clock's
+minimum and maximum tree paths are about 460 and 600 ps at SS. Balance the
+chip's clock to ``clk`` against these, as the port budgets in the interface
+description assume.
 
 Clocks and resets
 -----------------

@@ -421,8 +421,39 @@ dict for {name net} $touched {
 puts "hold: $new_cells new cells, $changed_cells resized or moved, $unrouted nets unrouted"
 
 # Route the changes, and the markers that the route stage left
+# The router can stop with DRT-1231 on a pin without an access point whose net the round never touched (run
+# top-route-12, shift round: the SE pin of a pocket register, after its first pass). That pin's net is then
+# unrouted too, and the route runs again, up to three times.
 global_route -end_incremental -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion
-detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) \
+    -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {$attempt >= 3 || ![llength $pins]} {
+    error "hold: detailed route stopped: $message"
+  }
+  global_route -start_incremental
+  foreach {-> name} $pins {
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+      error "hold: no net at $name, whose pin has no access point"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "hold: attempt $attempt stopped at $name without an access point, [$net getName] unrouted"
+  }
+  global_route -end_incremental -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion
+}
 set markers 0
 if {[file exists $reports/hold_${mode}_drc.rpt]} {
   set channel [open $reports/hold_${mode}_drc.rpt]
