@@ -1,0 +1,128 @@
+Repair rounds and final database of run top-route-12
+=====================================================
+
+Run ``top-route-12`` (RTL of 47e827f, flow of 1db9b6e up to its extraction)
+was detail-routed and extracted in the previous record (*The lanes between the
+tiles, and the narrowed coefficient offer*). This record covers its repair
+rounds on the extracted wires, the new skew stage, and the first final
+database of the current RTL.
+
+The functional round's leaf step
+--------------------------------
+
+The functional round resizes the drivers of the leaves that clock port
+registers. Each trial read the arrival pin by pin, with a slack query for
+every pin, so one judgement of 1,252 port registers took 34 s on this top (a
+profile in a session of its own) and the first leaf 29 minutes. The step now
+reads every register's clock arrival from one timing update (commit 1fe2226),
+and made 36 trials in a few minutes::
+
+   hold: 1252 port registers on 95 leaves, 175 more than 40 ps from the mean of 540.2 ps at SS, the worst 60.4 ps
+   hold: 2 clock drivers resized in 36 trials, 155 port registers more than 40 ps from the mean of 540.1 ps at SS, the worst 60.5 ps
+
+The round then finished: setup +7.0 ps at SS, hold +16.2 ps at SS and +2.6 ps
+at FF before its route, on extracted wires for the old nets. It added 293
+cells, resized or moved 28, and unrouted 416 nets, 70 of them only because the
+route's marker report named them. Its route took 65 minutes on twelve threads
+(28.5 and 26.7 minutes for the first two passes over the whole top, then under
+four each) and left 170 markers, against 180 after the route stage. Rerouting
+the marker nets from new guides did not clear them, since 65 of the 170 are
+again M6 shorts where a top wire ends inside a tile's L.
+
+Late branches of the tree
+-------------------------
+
+Resizing could not bring the late port registers back. Eleven leaves of 16
+port registers each lie 48 to 60 ps after the mean at SS, and they hang below
+two long-wire buffers, ``wire2697`` (BUFx16f at 207, 37 um, 21 leaves down to
+x = 105 um) and ``wire2699``. The leaves' inputs arrive about 40 ps after
+those buffers' outputs. A larger leaf driver loads the shared net and delays
+its siblings, so the round refused nearly every resize.
+
+``flow/top/skew.tcl`` (stage ``5_6_skew``, commit 3220dd0) comes after the
+rounds and swaps the flavour of the leaf driver and up to six buffers above
+it: SLVT above a late leaf, RVT above an early one. A swap keeps the cell's
+footprint and needs no routing. It is kept where the port registers' total
+excess over 38 ps falls, the worst stays below 40 ps or the worst before it,
+and setup at SS and hold at SS and FF stay above zero or do not fall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - port registers over 40 ps (SS or FF), before and after
+     - over 44.4 ps, SS and FF, after
+     - worst, before and after
+   * - extracted top, before the rounds
+     - 178, 49
+     - 0 and 16
+     - 60.3, 45.4 ps
+   * - functional round's database
+     - 155, 94
+     - 32 and 36
+     - 60.5, 47.3 ps
+
+On the functional round's database the stage made 16 swaps in 184 trials.
+Two leaves stay over the limit at both corners, ``clknet_leaf_60_clk_top_regs``
+(early, -46.7 ps at SS, already downsized by the round) and
+``clknet_leaf_14_clk_top_regs`` (late, +47.3 ps at SS), and
+``clknet_leaf_1_clk_top_regs`` at FF (+46.5 ps).
+
+The shift round
+---------------
+
+The shift round read hold -26.2 ps at SS and -28.8 ps at FF in shift on the
+functional round's database, and repaired it to +14.8 and +8.2 ps with 39
+cells. Its route stopped after the first pass::
+
+   [ERROR DRT-1231] Pin u_dist45/coef_thresh\[21\]$_DFF_P_/SE does not have access point
+
+The round never touched that register. The rounds now catch the error, unroute
+the pin's net, route the changes again, up to three times (commit a2774e3),
+and the shift round's route is given passes up to 20, since it is the top's
+last. That round was started again on the same functional round's database.
+
+Final database without the shift round
+--------------------------------------
+
+So that sign-off could run in this session, the functional round's database
+went through the skew stage, fill and extraction, and the stream to GDS by
+hand (the same scripts as the make stages, into ``build/eec_top12n``), without
+the shift round. Its hold misses in shift are therefore not repaired.
+
+::
+
+   finish: 28103 cells, 3615.3 um2, LVT 27834, RVT 3, SLVT 266 (0.9%)
+   finish: slow setup WNS 7.7 ps, TNS 0.0 ps, hold WNS 16.3 ps, TNS 0.0 ps
+   finish: fast setup WNS 163.8 ps, TNS 0.0 ps, hold WNS 0.1 ps, TNS 0.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (func, own flow)
+     - extracted, before the rounds
+     - final, without the shift round
+   * - setup at SS
+     - -54.2 ps
+     - +7.7 ps
+   * - hold at SS
+     - +2.4 ps
+     - +16.3 ps
+   * - hold at FF
+     - -7.5 ps
+     - +0.1 ps
+   * - router markers
+     - 180
+     - 170
+   * - top's own cells
+     - 27,813
+     - 28,103 (0.9% SLVT)
+
+Provenance
+----------
+
+The functional round ran with ``hold.tcl`` of commit 1fe2226. The DRT-1231
+retry of commit a2774e3 was added after it had finished, and the round's
+checksum was carried over by hand so that it was not run again; the retry
+path did not run in it. The database without the shift round was built at
+commit a2774e3.
