@@ -351,10 +351,12 @@ Findings on the landed design
        registers' leaf drivers, which re-times the design after each leaf,
        took 29 minutes for the first of up to 95 leaves.
      - serious
-     - Fixed. Each judgement reads every register's clock arrival from one
-       timing update (36 trials in a few minutes), and both rounds route their
-       changes: the functional round left 170 markers, the shift round is
-       given passes up to 20. Resizing could not bring whole late branches
+     - Partly fixed. Each judgement reads every register's clock arrival
+       from one timing update (36 trials in a few minutes), and the functional
+       round routed its changes and left 170 markers. The shift round's route
+       stopped on DRT-1231, which the rounds now catch, and its second run was
+       stopped when the machine ran out of memory, so it has not routed its
+       changes yet. Resizing could not bring whole late branches
        back, since a larger leaf driver loads the shared long-wire net above
        it, so a stage after the rounds swaps the Vt of the clock buffers above
        the late and early leaves, which needs no routing.

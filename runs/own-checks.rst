@@ -523,3 +523,38 @@ met. The remaining misses are hold from the top into the tiles and inside the
 top, which the repair rounds on the extracted wires are for; those rounds had
 not finished on this run (the record of runs ``top-route-10`` to
 ``top-route-12``).
+
+Own checks on the final databases
+---------------------------------
+
+On the final tile (run ``tile-route-3``) and the final database of run
+``top-route-12`` without its shift round, at commit a2774e3:
+
+* ``make scan-sim`` passed from all three starts: 141 chains (tile 259 to 260
+  flops, top 251 to 252), 291 clock probes, five loads of 2,080 pulses, two
+  capture pulses and the unload, with no error (30 minutes to compile, on two
+  cores beside the sign-off run).
+* ``make check-targets`` passed: tile utilization 57.7% of the L, SLVT 0.2%
+  (tile) and 0.9% (top, 266 of 28,103 cells), channels 9.72 to 10.00 um,
+  chains of 260 and 252 flops with none broken.
+* ``make reset-sim`` passed all four runs on the RTL of 47e827f (commit
+  3220dd0).
+* ``make flat-sta`` failed in five of six sessions (ps)::
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS  hold top>tile  tile>top  tile>tile  in tile  in top
+   func     SS           -0.3       -0.3     -11.0     -31.2          -11.0      41.2       none     19.9    16.3
+   func     FF          162.6        0.0     -13.9    -195.4          -13.9       9.9       none      4.9    -4.4
+   shift    SS           60.6        0.0       9.6       0.0           37.9      75.2       none     19.9     9.6
+   shift    FF          212.4        0.0     -23.3    -191.5            6.9      28.3       none      4.9   -23.3
+   capture  SS            0.7        0.0     -11.0     -31.2          -11.0      41.2       none     19.9     9.6
+   capture  FF          162.6        0.0     -20.8    -258.5          -13.9       9.9       none      4.9   -20.8
+
+Against the extracted top before the rounds, the worst functional setup went
+from -13.1 to -0.3 ps and the worst hold from -28.2 to -13.9 ps. The hold
+misses from the top into the tiles are the second coefficient bank's
+registers in ``u_dist45`` into tile 5 (``coef_thresh``, ``coef_energy``),
+which the top's own timing meets through the tile's Liberty view. The misses
+inside the top in shift and capture start at the APB registers (``u_regs``
+into ``u_perf`` and into its own scan inputs), which the APB clock mux puts on
+the top's ``clk`` only in the test modes. The shift round repairs shift, and
+did not run on this database. No round times capture.
