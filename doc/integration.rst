@@ -58,11 +58,11 @@ clock arrival. A chip flow without that tool must replace the reference pins
 with registers of its choosing.
 
 The top's Liberty carries the block's own clock tree in its arcs. Input hold
-arcs are large and positive (``eq_data[0]`` needs about 324 ps at SS and
-254 ps at FF on the extracted top before its repair rounds), and the clock's
-minimum and maximum tree paths are about 460 and 600 ps at SS. Balance the
-chip's clock to ``clk`` against these, as the port budgets in the interface
-description assume.
+arcs are large and positive (``eq_data[0]`` needs 305 ps at SS and 247 ps at
+FF on the final database of run ``top-route-12``), and the clock's minimum and
+maximum tree paths are 462 and 586 ps at SS and 295 and 401 ps at FF. Balance
+the chip's clock to ``clk`` against these, as the port budgets in the
+interface description assume.
 
 Clocks and resets
 -----------------
@@ -155,3 +155,52 @@ out between the levels, because their drops add: 2.08% for the top's grid and
 0.32% for a tile's own grid, at the measured power (2.4% in all). A chip-level
 grid above M9 must stay within its own share of the chip's budget on top of
 these.
+
+One grid serves both modes. The peak power of the functional mode comes from
+the bench's sustained workload at its highest input noise, and that of the
+shift mode from the scan shift simulation with random fill, with the tiles'
+power taken from their own runs of the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mode
+     - power
+     - VDD drop
+     - VSS drop
+     - run
+   * - tile, functional
+     - 23.36 mW
+     - 0.199%
+     - 0.217%
+     - tile-route-3
+   * - tile, shift
+     - 4.62 mW
+     - 0.063%
+     - 0.049%
+     - tile-route-3
+   * - top, functional
+     - 15.67 mW in the top's own cells, plus the eight tiles
+     - 1.99%
+     - 1.02%
+     - top-route-12, without its shift round
+   * - top, shift
+     - 41.32 mW in all
+     - 0.43%
+     - 0.51%
+     - top-route-12, without its shift round
+
+The functional mode sets the worst drop at both levels.
+
+Not signed off
+--------------
+
+The tile is signed off. The top is not, and ``signoff/pending`` lists each
+miss with its figure. On the final database of run ``top-route-12`` hold
+misses in shift (``scan_in`` into the tiles' chain heads, -28.9 ps at FF) and
+in capture (-20.8 ps at FF), port-register skew reaches 48.3 ps against
+44.4 ps, 16 pins miss the slew limit, the route leaves markers and 5 LVS
+shorts, the ``rtl`` check finds the merged sign copies of the second
+coefficient bank, and DRC did not finish. Flat timing of the hierarchy misses
+hold by up to 23.3 ps. Treat the top's views as preliminary until these
+close.

@@ -126,3 +126,74 @@ retry of commit a2774e3 was added after it had finished, and the round's
 checksum was carried over by hand so that it was not run again; the retry
 path did not run in it. The database without the shift round was built at
 commit a2774e3.
+
+Sign-off
+--------
+
+``signoff run signoff/eec_top.toml -j 3 --out build/so_top12n`` (signoff 1.6d)
+ran on this final database at commit a2774e3, with ``build/eec_top`` pointing
+at it, pinned to five cores beside the other runs. Its checks up to the
+timing group finished in 90 minutes; ``drc``, ``mutants`` and the project
+checks had not finished when the session ended (DRC on 76 of its 265
+windows), so the run gave no verdict. A shift variant run beside it was
+stopped for memory and replaced by ``--only power,ir,levels``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, structure, equiv, grid, power, coverage, bench,
+       ir, gatesim, parasitics, corners, constrained, sdc
+     - pass
+   * - crossings, exceptions
+     - every item passes; each failed only on its stale pending row, now
+       removed
+   * - slack
+     - 40 of 45: setup met everywhere, hold met in func; hold -26.2, -25.4
+       and -28.9 ps in shift at SS, TT and FF (``scan_in`` into the tiles'
+       chain heads) and -9.4 and -20.8 ps in capture at TT and FF
+   * - clocks
+     - 15 of 21: port-register skew 48.3, 47.4 and 45.6 ps at SS, TT and FF
+       against 44.4 ps (32, 31 and 47 of 1,252)
+   * - electrical
+     - 10 of 19: 16 slew pins at SS, worst 0.541 ns on
+       ``u_adapt/votes_captured``
+   * - routing
+     - 4 of 25 rule items pass
+   * - lvs
+     - 6 of 7: 5 shorts
+   * - rtl
+     - 6 of 7: the merged sign copies of the second coefficient bank differ
+       in cycle 0
+   * - placement, macros
+     - the tool rows (each tile judged by its bounding box)
+   * - levels (shift variant)
+     - fails: the tile's sign-off report predates the RTL changes of
+       ``eec_distribute``, ``eec_adapt`` and ``eec_top``; the tile's own
+       sign-off was started again on the current RTL
+
+Static IR on the one grid, at the workload's and the shift run's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - power
+     - VDD drop
+     - VSS drop
+   * - func (highest-noise workload)
+     - 15.67 mW in the top's own cells, each tile at 23.36 mW from its own
+       run
+     - 1.99%
+     - 1.02%
+   * - shift (random fill)
+     - 41.32 mW, 4.34 mW of it in the top's own cells, each tile at
+       4.622 mW
+     - 0.43%
+     - 0.51%
+
+The top's limit is 2.08% a rail and the tile's 0.32%, so the functional
+workload sets the worst drop at both levels, and VDD at the top is 0.09
+points under its limit. Against run ``top-route-5`` (1.28% and 1.07%) the
+VDD drop rose, which this record has not traced.
