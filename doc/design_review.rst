@@ -332,19 +332,26 @@ Findings on the landed design
      - Partly fixed. The tree stage's margin is 15 ps, the same as the global
        route stage's, since the rounds on the extracted wires repair the rest
        at 8 ps: 5,462 hold buffers against 10,214 at 30 ps in run
-       ``top-route-11``. Open: the late leaves of the lane registers, and the
-       shift of hold between the tree and the extracted route, which no run
-       of the current flow has measured.
-     - run ``top-route-11``, tree stage at both margins
+       ``top-route-11``. The skew stage swaps the Vt of the clock buffers
+       above late and early leaves after the rounds (155 port registers more
+       than 40 ps from the mean became 94 in run ``top-route-12``). Open: the
+       leaves below the tree's long-wire buffers, 32 port registers still over
+       44.4 ps at SS, and the shift of hold between the tree and the
+       extracted route, which no run of the current flow has measured.
+     - run ``top-route-11``, tree stage at both margins; run
+       ``top-route-12``, skew stage and sign-off
    * - C3
      - The specification did not say how the tester drives and strobes the
        scan ports, and hold from ``scan_in`` into the tiles' chain heads
        missed by 171.9 ps at SS in shift on run ``top-route-5``.
      - serious
      - The interface description gives every port's budget in shift, its
-       clock and its reason. Open: no routed and extracted top of the current
-       flow has been timed against it.
-     - none yet
+       clock and its reason. Timed at sign-off on the final database of run
+       ``top-route-12`` without its shift round: hold from ``scan_in`` into
+       the tiles' chain heads misses by 28.9 ps at FF (28 endpoints), against
+       171.9 ps on run ``top-route-5``. The shift round read +8.2 ps at FF on
+       the same budgets before its route, which did not finish.
+     - sign-off of run ``top-route-12``
    * - C4
      - The repair rounds on the extracted wires have not finished a route.
        On run ``top-route-12`` the functional round's resizing of the port

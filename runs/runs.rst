@@ -400,6 +400,33 @@ clocks.
      - 180 router markers
      - 3,586.6 (top's own cells)
      - top-route-11.rst
+   * - top-route-12 rounds
+     - top
+     - 1fe2226, a2774e3
+     - functional repair round with the new leaf step and its route (170
+       markers); skew stage; the shift round stopped twice (DRT-1231, then
+       out of memory); final database, GDS and sign-off without the shift
+       round
+     - +7.7 (final, func)
+     - 0.0
+     - +0.1 (FF, final)
+     - 0
+     - 170 router markers; sign-off not passed
+     - 3,615.3 (top's own cells)
+     - top-route-12.rst
+   * - make ci
+     - both
+     - 5513357
+     - bench, coverage and mutants at both levels; both flows through
+       placement, 21 minutes on a clean clone on ten cores beside the
+       top's sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
    * - make ci
      - both
      - 2e524fc
