@@ -196,4 +196,6 @@ Static IR on the one grid, at the workload's and the shift run's power:
 The top's limit is 2.08% a rail and the tile's 0.32%, so the functional
 workload sets the worst drop at both levels, and VDD at the top is 0.09
 points under its limit. Against run ``top-route-5`` (1.28% and 1.07%) the
-VDD drop rose, which this record has not traced.
+VDD drop rose. Its worst point is at (415.2, 105.6) um, in the row channel
+just east of the south-east pocket's wall (cells of ``u_dist45``); the cause
+was not traced further.
