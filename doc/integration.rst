@@ -180,7 +180,7 @@ power taken from their own runs of the same workload.
      - 0.049%
      - tile-route-3
    * - top, functional
-     - 15.67 mW in the top's own cells, plus the eight tiles
+     - 202.56 mW, 15.67 mW of it in the top's own cells
      - 1.99%
      - 1.02%
      - top-route-12, without its shift round
@@ -199,8 +199,8 @@ The tile is signed off. The top is not, and ``signoff/pending`` lists each
 miss with its figure. On the final database of run ``top-route-12`` hold
 misses in shift (``scan_in`` into the tiles' chain heads, -28.9 ps at FF) and
 in capture (-20.8 ps at FF), port-register skew reaches 48.3 ps against
-44.4 ps, 16 pins miss the slew limit, the route leaves markers and 5 LVS
-shorts, the ``rtl`` check finds the merged sign copies of the second
-coefficient bank, and DRC did not finish. Flat timing of the hierarchy misses
+44.4 ps, 16 pins miss the slew limit, the route leaves markers, 30 DRC
+markers and 5 LVS shorts, and the ``rtl`` check finds the merged sign copies
+of the second coefficient bank. Flat timing of the hierarchy misses
 hold by up to 23.3 ps. Treat the top's views as preliminary until these
 close.

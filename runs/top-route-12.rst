@@ -132,11 +132,14 @@ Sign-off
 
 ``signoff run signoff/eec_top.toml -j 3 --out build/so_top12n`` (signoff 1.6d)
 ran on this final database at commit a2774e3, with ``build/eec_top`` pointing
-at it, pinned to five cores beside the other runs. Its checks up to the
-timing group finished in 90 minutes; ``drc``, ``mutants`` and the project
-checks had not finished when the session ended (DRC on 76 of its 265
-windows), so the run gave no verdict. A shift variant run beside it was
-stopped for memory and replaced by ``--only power,ir,levels``.
+at it, pinned to five cores beside the other runs, in 2 h 48 min (DRC alone
+2 h 47 min over 265 windows)::
+
+   SIGNOFF FAIL eec_top-func (not signed off): 17 passed; failed: rtl, crossings, exceptions, levels, record;
+   open: placement, macros, routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+A shift variant run beside it was stopped for memory and replaced by
+``--only power,ir,levels``.
 
 .. list-table::
    :header-rows: 1
@@ -166,12 +169,23 @@ stopped for memory and replaced by ``--only power,ir,levels``.
    * - rtl
      - 6 of 7: the merged sign copies of the second coefficient bank differ
        in cycle 0
+   * - drc
+     - 3 of 8: 30 markers in 5 rules beyond a stock block's (16 M6 bends at
+       a tile's wall near x = 413.35 um, 10 M7 spacings, 2 M5 spacings, 1 M7
+       bend, 1 V6 spacing), against 75,383 on run ``top-route-5``
    * - placement, macros
      - the tool rows (each tile judged by its bounding box)
+   * - mutants, goals
+     - pass
+   * - record
+     - fails: ``runs/signoff.csv`` holds the figures of run ``top-route-5``,
+       since this run was not made with ``--record``
    * - levels (shift variant)
      - fails: the tile's sign-off report predates the RTL changes of
-       ``eec_distribute``, ``eec_adapt`` and ``eec_top``; the tile's own
-       sign-off was started again on the current RTL
+       ``eec_distribute``, ``eec_adapt`` and ``eec_top`` (the same in the
+       workload variant). The tile's own sign-off then ran again on the
+       current RTL at commit 18830e8 and gave ``SIGNOFF PASS`` in both
+       variants (28 checks passed each)
 
 Static IR on the one grid, at the workload's and the shift run's power:
 
@@ -183,8 +197,8 @@ Static IR on the one grid, at the workload's and the shift run's power:
      - VDD drop
      - VSS drop
    * - func (highest-noise workload)
-     - 15.67 mW in the top's own cells, each tile at 23.36 mW from its own
-       run
+     - 202.56 mW, 15.67 mW of it in the top's own cells, each tile at
+       23.36 mW from its own run
      - 1.99%
      - 1.02%
    * - shift (random fill)
