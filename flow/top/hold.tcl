@@ -10,12 +10,15 @@ set mode $::env(HOLD_MODE)
 set reports $::env(TOP_REPORTS)
 set block [ord::get_db_block]
 
-# Time the top on the extracted parasitics of the routed top
-# The SPEF is read again after the SDC, since a load set after it is timed wrongly until then. In the shift
-# round the functional round's new nets are not in it and carry no wire, which reads their hold pessimistically.
-# OpenSTA cannot replace a port delay that has a reference pin, so each mode is repaired in a session of its own.
-read_spef -corner slow $build/5_3_extract_SS.spef
-read_spef -corner fast $build/5_3_extract_FF.spef
+# Time the top on the extracted parasitics of the round's input
+# Each round's input is extracted on its own: the functional round reads the routed top's extraction, and the
+# shift round the extraction after the functional round, so that the nets which that round laid again (its new
+# cells' nets and those with router markers) are timed on their wires. The SPEF is read again after the SDC,
+# since a load set after it is timed wrongly until then. OpenSTA cannot replace a port delay that has a
+# reference pin, so each mode is repaired in a session of its own.
+set spef $::env(HOLD_SPEF)
+read_spef -corner slow ${spef}_SS.spef
+read_spef -corner fast ${spef}_FF.spef
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   read_sdc $::env(TOP_SDC_FUNC)
@@ -23,8 +26,8 @@ if {$mode eq "func"} {
 } else {
   read_sdc $::env(TOP_SDC_SHIFT)
 }
-read_spef -corner slow $build/5_3_extract_SS.spef
-read_spef -corner fast $build/5_3_extract_FF.spef
+read_spef -corner slow ${spef}_SS.spef
+read_spef -corner fast ${spef}_FF.spef
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $layout_dont_use
@@ -350,9 +353,13 @@ if {$mode eq "func"} {
   lassign [port_skew $port_pins] over worst mean
   puts [format "hold: %d clock drivers resized in %d trials, %d port registers more than 40 ps from the mean of %.1f ps at SS, the worst %.1f ps" \
     $resized $trials $over $mean $worst]
-
-  repair_design -slew_margin 10 -cap_margin 10
 }
+
+# Slew and capacitance
+# Run in both rounds: sign-off of top-route-12 without its shift round read 16 pins over the slew limit (the
+# worst 541 ps against 320, on u_adapt's vote registers and the long-wire buffers before them), on nets that
+# the functional round laid again. The shift round reads them on the extraction after that round.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -max_buffer_percent 15
 report_slack "$mode round"

@@ -8,16 +8,22 @@ read_db $::env(SKEW_INPUT)
 set build $::env(TOP_BUILD)
 set block [ord::get_db_block]
 
+# Take out the fill of the extraction before it
+# A filler of one Vt flavour beside a swapped buffer of another would break the implant rules, so the final
+# stage fills again after the swaps.
+remove_fillers
+
 # Time the functional mode on the extracted wires
-# The repair rounds' new nets are not in the extraction and carry no wire. They are data nets, apart from the
-# root registers' tap, so the clock arrivals at the port registers are read on extracted wires.
-read_spef -corner slow $build/5_3_extract_SS.spef
-read_spef -corner fast $build/5_3_extract_FF.spef
+# The input is extracted after the last repair round, so the leaf nets that the functional round resized and
+# laid again, and the root registers' tap, are timed on their wires.
+set spef $::env(SKEW_SPEF)
+read_spef -corner slow ${spef}_SS.spef
+read_spef -corner fast ${spef}_FF.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FUNC)
 source [file dirname [info script]]/flow_modes.tcl
-read_spef -corner slow $build/5_3_extract_SS.spef
-read_spef -corner fast $build/5_3_extract_FF.spef
+read_spef -corner slow ${spef}_SS.spef
+read_spef -corner fast ${spef}_FF.spef
 foreach corner {slow fast} {
   puts [format "skew: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]

@@ -256,27 +256,55 @@ $(TOP)/stamps/hold.md5: $(TOP_EXTRACT) flow/top/hold.tcl flow/top/flow_modes.tcl
 	$(checksum)
 
 $(TOP)/5_4_hold.odb: $(TOP)/stamps/hold.md5
-	$(call top_stage,5_4_hold,HOLD_MODE=func HOLD_INPUT=$(TOP)/5_3_extract.odb HOLD_OUTPUT=$@ \
+	$(call top_stage,5_4_hold,HOLD_MODE=func HOLD_INPUT=$(TOP)/5_3_extract.odb HOLD_SPEF=$(TOP)/5_3_extract HOLD_OUTPUT=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
+
+# Fill and extract after each round, so that the next step times the nets which the round laid again on their wires
+# Sign-off of top-route-12 without its shift round read 16 slew misses on nets that the functional round laid again,
+# which the shift round could not see on the routed top's extraction. Their reports go to folders of their own.
+TOP_EXTRACT_FUNC := $(TOP)/5_4_extract.odb $(TOP)/5_4_extract.def $(TOP)/5_4_extract.v \
+  $(foreach corner,SS TT FF,$(TOP)/5_4_extract_$(corner).spef)
+
+$(TOP)/stamps/extract_func.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/extract_func.md5: $(TOP)/5_4_hold.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP_EXTRACT_FUNC) &: $(TOP)/stamps/extract_func.md5
+	@mkdir -p $(TOP_REPORTS)/5_4_extract
+	$(call top_stage,5_4_extract,TOP_REPORTS=$(TOP_REPORTS)/5_4_extract FINISH_INPUT=$(TOP)/5_4_hold.odb FINISH_STEM=5_4_extract \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/finish.tcl)
 
 # The shift round's route is the top's last, so it is given more passes to clear the markers left before it. In
 # run top-route-12 the route's fifth and sixth passes took about two minutes each, on the regions with markers.
 TOP_SHIFT_DRT_END_ITER ?= 20
 $(TOP)/stamps/shift.md5: private SETTINGS = TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS)
-$(TOP)/stamps/shift.md5: $(TOP)/5_4_hold.odb flow/top/hold.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc $(COMMON) FORCE
+$(TOP)/stamps/shift.md5: $(TOP_EXTRACT_FUNC) flow/top/hold.tcl $(TOP_SDC_SHIFT) flow/sdc/eec_top.common.sdc $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_5_shift.odb: $(TOP)/stamps/shift.md5
-	$(call top_stage,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_hold.odb HOLD_OUTPUT=$@ TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) \
+	$(call top_stage,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_extract.odb HOLD_SPEF=$(TOP)/5_4_extract HOLD_OUTPUT=$@ \
+	  TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
+
+TOP_EXTRACT_SHIFT := $(TOP)/5_5_extract.odb $(TOP)/5_5_extract.def $(TOP)/5_5_extract.v \
+  $(foreach corner,SS TT FF,$(TOP)/5_5_extract_$(corner).spef)
+
+$(TOP)/stamps/extract_shift.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
+$(TOP)/stamps/extract_shift.md5: $(TOP)/5_5_shift.odb flow/top/finish.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+	$(checksum)
+
+$(TOP_EXTRACT_SHIFT) &: $(TOP)/stamps/extract_shift.md5
+	@mkdir -p $(TOP_REPORTS)/5_5_extract
+	$(call top_stage,5_5_extract,TOP_REPORTS=$(TOP_REPORTS)/5_5_extract FINISH_INPUT=$(TOP)/5_5_shift.odb FINISH_STEM=5_5_extract \
+	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/finish.tcl)
 
 # Port-register skew by the clock buffers' threshold voltage, which needs no new routing
 $(TOP)/stamps/skew.md5: private SETTINGS = $(shell md5sum $(TILE_TREE_LIB_SLOW) $(TILE_TREE_LIB_FAST) 2>&1)
-$(TOP)/stamps/skew.md5: $(TOP)/5_5_shift.odb flow/top/skew.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
+$(TOP)/stamps/skew.md5: $(TOP_EXTRACT_SHIFT) flow/top/skew.tcl flow/top/flow_modes.tcl $(TOP_SDC_FILES) $(COMMON) FORCE
 	$(checksum)
 
 $(TOP)/5_6_skew.odb: $(TOP)/stamps/skew.md5
-	$(call top_stage,5_6_skew,SKEW_INPUT=$(TOP)/5_5_shift.odb SKEW_OUTPUT=$@ \
+	$(call top_stage,5_6_skew,SKEW_INPUT=$(TOP)/5_5_extract.odb SKEW_SPEF=$(TOP)/5_5_extract SKEW_OUTPUT=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/skew.tcl)
 
 # Fill, final database, netlist and parasitics, then the GDS with the kit's cells and the tile's layout
@@ -302,11 +330,13 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def flow/top/stream.py $(wildcard $(TILE_GDS)
 # Full sign-off of the routed top on the routed tile's views, with the functional and the shift workload
 # Each variant takes the tiles' power from the tile's own run of the same workload. Both go side by side and
 # finish before the result is given, so each leaves its report. SIGNOFF_FLAGS=--record writes their figures
-# to runs/signoff.csv.
+# to runs/signoff.csv. SIGNOFF_TOP_CORES gives each variant its cores: the drc check is most of the run (2 h 48 min
+# of run top-route-12's at 3).
+SIGNOFF_TOP_CORES ?= 3
 signoff-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 	$(call need_tile,build/so_tile_full/report.json build/so_tile_full_shift/report.json)
-	@signoff run signoff/eec_top.toml -j 3 $(SIGNOFF_FLAGS) --out build/so_top_full > build/so_top_full.log 2>&1 & func=$$!; \
-	signoff run signoff/eec_top.toml -j 3 -D activity=shift -D tile_run=so_tile_full_shift $(SIGNOFF_FLAGS) --out build/so_top_full_shift \
+	@signoff run signoff/eec_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) --out build/so_top_full > build/so_top_full.log 2>&1 & func=$$!; \
+	signoff run signoff/eec_top.toml -j $(SIGNOFF_TOP_CORES) -D activity=shift -D tile_run=so_tile_full_shift $(SIGNOFF_FLAGS) --out build/so_top_full_shift \
 	  > build/so_top_full_shift.log 2>&1 & shift=$$!; \
 	status=0; wait $$func || status=1; wait $$shift || status=1; \
 	tail -n 40 build/so_top_full.log build/so_top_full_shift.log; exit $$status
