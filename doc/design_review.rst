@@ -376,6 +376,30 @@ Findings on the landed design
        and the README shows the routed tile of run ``tile-route-3`` and the
        routed top of run ``top-route-12``.
      - pictures in ``runs/img/``
+   * - C6
+     - Hold from the top into a tile reads better through the tile's timing
+       view than flat. On the final database of run ``top-route-12`` the
+       flat timing of both netlists misses hold by 13.9 ps at FF from
+       ``u_dist45/coef_thresh[31]`` into tile 5, while the top's flow, timing
+       the same path through ``eec_tile_FF.lib``, reads +9.4 ps. Two causes
+       were measured on that path. The view is written with the tile's data
+       ports behind a BUFx4, whose delay ``write_timing_model`` takes out of
+       every hold constraint: written without it, the constraint rises from
+       101.9 to 106.1 ps and the path reads +5.0 ps. Of the other 18.9 ps,
+       13.0 ps are the driver: the data reaches the tile pin that much
+       earlier flat, where the inverter before it takes 12.9 ps, against
+       22.0 ps into the view's lumped pin capacitance of 3.13 fF. The last
+       5.9 ps lie in the constraint, which the view gives as one number for
+       any slew at the tile's clock pin; that part was not traced further.
+       Sign-off times the tile through a view of its own and passes hold in
+       func there.
+     - serious
+     - Open. The fix planned for the next top run: the tile's views without a
+       driving cell on the data ports, and the repair rounds' hold margin on
+       the tile pins set from the flat reading. Changing the views now would
+       rebuild the top from its placement.
+     - flat timing (``make flat-sta``) on run ``top-route-12``; views written
+       both ways at FF in sessions of their own
 
 Review of the narrowed coefficient offer
 ----------------------------------------

@@ -97,10 +97,14 @@ $(TILE_VIEWS): $(TILE)/eec_tile_%.lib: $(TILE)/6_final.odb $(TILE)/6_final_%.spe
 
 # Full sign-off of the routed tile, with the functional and the shift workload
 # The two runs go side by side and both finish before the result is given, so each leaves its report.
-# SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv.
+# SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv. SIGNOFF_TILE_CORES and SIGNOFF_TILE_SHIFT_CORES
+# give each variant its cores.
+SIGNOFF_TILE_CORES ?= 3
+SIGNOFF_TILE_SHIFT_CORES ?= 2
 signoff-tile: $(TILE)/6_final.odb $(TILE)/6_final.gds
-	@signoff run signoff/eec_tile.toml -j 3 $(SIGNOFF_FLAGS) --out build/so_tile_full > build/so_tile_full.log 2>&1 & func=$$!; \
-	signoff run signoff/eec_tile.toml -j 2 -D activity=shift $(SIGNOFF_FLAGS) --out build/so_tile_full_shift > build/so_tile_full_shift.log 2>&1 & \
+	@signoff run signoff/eec_tile.toml -j $(SIGNOFF_TILE_CORES) $(SIGNOFF_FLAGS) --out build/so_tile_full > build/so_tile_full.log 2>&1 & \
+	  func=$$!; \
+	signoff run signoff/eec_tile.toml -j $(SIGNOFF_TILE_SHIFT_CORES) -D activity=shift $(SIGNOFF_FLAGS) --out build/so_tile_full_shift > build/so_tile_full_shift.log 2>&1 & \
 	  shift=$$!; \
 	status=0; wait $$func || status=1; wait $$shift || status=1; \
 	tail -n 40 build/so_tile_full.log build/so_tile_full_shift.log; exit $$status

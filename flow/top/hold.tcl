@@ -408,6 +408,24 @@ foreach inst [$block getInsts] {
 foreach name $tap_nets {
   dict set touched $name [$block findNet $name]
 }
+
+# Nets of pins that a former attempt of this round found without an access point
+# They are unrouted from the start, in a fresh session (see the route below).
+set access_file $reports/hold_${mode}_access_nets.txt
+set access_nets 0
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "hold: net $name of $access_file is not in the database"
+    }
+    dict set touched $name $net
+    incr access_nets
+  }
+  close $channel
+}
+puts "hold: $access_nets nets unrouted for pins that a former attempt found without an access point"
 set rerouted 0
 foreach name [dict keys $marker_nets] {
   set net [$block findNet $name]
@@ -429,22 +447,22 @@ puts "hold: $new_cells new cells, $changed_cells resized or moved, $unrouted net
 
 # Route the changes, and the markers that the route stage left
 # The router can stop with DRT-1231 on a pin without an access point whose net the round never touched (run
-# top-route-12, shift round: the SE pin of a pocket register, after its first pass). That pin's net is then
-# unrouted too, and the route runs again, up to three times.
+# top-route-12, shift round: the SE pin of a pocket register, after its first pass), although the pin access
+# of the round's input alone finds an access point on every pin. Unrouting that net and routing again in the
+# same session left 13,425 markers after the first pass and 1,800 after twenty (run top-route-12, shift
+# round, second try). So the pin's net is written to the access file and the session stops; the make stage
+# then runs the round again from its input, with that net unrouted from the start, up to three times.
 global_route -end_incremental -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) \
-    -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) \
+  -verbose 1} message]
+set output [utl::teeStringEnd]
+if {$failed} {
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempt >= 3 || ![llength $pins]} {
+  if {![llength $pins]} {
     error "hold: detailed route stopped: $message"
   }
-  global_route -start_incremental
+  set channel [open $access_file a]
   foreach {-> name} $pins {
     regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
     set inst [$block findInst $inst_name]
@@ -454,12 +472,11 @@ for {set attempt 1} {1} {incr attempt} {
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin_name]] eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
       error "hold: no net at $name, whose pin has no access point"
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "hold: attempt $attempt stopped at $name without an access point, [$net getName] unrouted"
+    puts $channel [$net getName]
+    puts "hold: stopped at $name without an access point, [$net getName] written to $access_file"
   }
-  global_route -end_incremental -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion
+  close $channel
+  error "hold: detailed route stopped on a pin without an access point (DRT-1231); run the round again"
 }
 set markers 0
 if {[file exists $reports/hold_${mode}_drc.rpt]} {

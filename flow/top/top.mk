@@ -67,6 +67,19 @@ define top_stage
 	@set -o pipefail; $(2) 2>&1 | tee $(TOP_LOGS)/$(1).log | { grep --line-buffered -E '^[a-z_]+: |ERROR|^Error' || true; }
 endef
 
+# Run a repair round, again from its input while it stops on a pin without an access point
+# hold.tcl then lists the pin's net in the round's access file, which the next attempt unroutes from the start;
+# three attempts at most. The access file stays with the reports, so a round that is run again uses it at once.
+define top_round
+	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
+	@echo "== top $(1)"
+	@set -o pipefail; for attempt in 1 2 3; do \
+	  $(2) 2>&1 | tee $(TOP_LOGS)/$(1).log | { grep --line-buffered -E '^[a-z_]+: |ERROR|^Error' || true; } && exit 0; \
+	  grep -q 'stopped on a pin without an access point' $(TOP_LOGS)/$(1).log || exit 1; \
+	  cp $(TOP_LOGS)/$(1).log $(TOP_LOGS)/$(1).attempt$$attempt.log; \
+	done; exit 1
+endef
+
 # Fail when a view of the tile is missing
 # The tile's files are read and never built from these rules, so that a top run leaves the tile's folder alone.
 define need_tile
@@ -256,7 +269,7 @@ $(TOP)/stamps/hold.md5: $(TOP_EXTRACT) flow/top/hold.tcl flow/top/flow_modes.tcl
 	$(checksum)
 
 $(TOP)/5_4_hold.odb: $(TOP)/stamps/hold.md5
-	$(call top_stage,5_4_hold,HOLD_MODE=func HOLD_INPUT=$(TOP)/5_3_extract.odb HOLD_SPEF=$(TOP)/5_3_extract HOLD_OUTPUT=$@ \
+	$(call top_round,5_4_hold,HOLD_MODE=func HOLD_INPUT=$(TOP)/5_3_extract.odb HOLD_SPEF=$(TOP)/5_3_extract HOLD_OUTPUT=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
 
 # Fill and extract after each round, so that the next step times the nets which the round laid again on their wires
@@ -282,7 +295,7 @@ $(TOP)/stamps/shift.md5: $(TOP_EXTRACT_FUNC) flow/top/hold.tcl $(TOP_SDC_SHIFT) 
 	$(checksum)
 
 $(TOP)/5_5_shift.odb: $(TOP)/stamps/shift.md5
-	$(call top_stage,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_extract.odb HOLD_SPEF=$(TOP)/5_4_extract HOLD_OUTPUT=$@ \
+	$(call top_round,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_extract.odb HOLD_SPEF=$(TOP)/5_4_extract HOLD_OUTPUT=$@ \
 	  TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
 
