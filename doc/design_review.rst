@@ -349,8 +349,9 @@ Findings on the landed design
        clock and its reason. Timed at sign-off on the final database of run
        ``top-route-12`` without its shift round: hold from ``scan_in`` into
        the tiles' chain heads misses by 28.9 ps at FF (28 endpoints), against
-       171.9 ps on run ``top-route-5``. The shift round read +8.2 ps at FF on
-       the same budgets before its route, which did not finish.
+       171.9 ps on run ``top-route-5``. The shift round reads +8.1 ps at FF on
+       the same budgets before its route, which has not finished cleanly
+       (row C4).
      - sign-off of run ``top-route-12``
    * - C4
      - The repair rounds on the extracted wires have not finished a route.
@@ -361,9 +362,12 @@ Findings on the landed design
      - Partly fixed. Each judgement reads every register's clock arrival
        from one timing update (36 trials in a few minutes), and the functional
        round routed its changes and left 170 markers. The shift round's route
-       stopped on DRT-1231, which the rounds now catch, and its second run was
-       stopped when the machine ran out of memory, so it has not routed its
-       changes yet. Resizing could not bring whole late branches
+       stopped on DRT-1231 on a scan-enable pin that pin access alone serves;
+       its second run was stopped when the machine ran out of memory, and a
+       third, which unrouted that pin's net and routed again in the same
+       session, ended with 1,799 markers. The rounds now stop on DRT-1231 and
+       run again from their input with the pin's net unrouted from the start;
+       that try has not finished. Resizing could not bring whole late branches
        back, since a larger leaf driver loads the shared long-wire net above
        it, so a stage after the rounds swaps the Vt of the clock buffers above
        the late and early leaves, which needs no routing.

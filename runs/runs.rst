@@ -414,6 +414,32 @@ clocks.
      - 170 router markers; sign-off not passed
      - 3,615.3 (top's own cells)
      - top-route-12.rst
+   * - top-route-12 shift round, made
+     - top
+     - 705553d
+     - each round's input filled and extracted; slew repair in both rounds;
+       the shift round stopped on DRT-1231 again and its in-session retry
+       routed to 1,799 markers; skew stage and final database made from it,
+       not used
+     - -93.6 (final, func)
+     - -2,085.8
+     - -0.6 (FF, final)
+     - 0
+     - 1,799 router markers
+     - 3,620.3 (top's own cells)
+     - top-route-12.rst
+   * - make ci
+     - both
+     - 705553d
+     - the flow changes of the shift round; on a clean clone on three cores
+       beside the top's route, 49 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
    * - make ci
      - both
      - 5513357

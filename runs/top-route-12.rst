@@ -82,6 +82,58 @@ the pin's net, route the changes again, up to three times (commit a2774e3),
 and the shift round's route is given passes up to 20, since it is the top's
 last. That round was started again on the same functional round's database.
 
+The shift round, made
+---------------------
+
+The shift round then ran under make at commit 705553d, after two changes: each
+round's input is filled and extracted first (stages ``5_4_extract`` and
+``5_5_extract``), so that the shift round times the nets that the functional
+round laid again on their wires, and ``repair_design`` runs in both rounds.
+On the extraction after the functional round the round read the same 16 slew
+pins as sign-off (541 ps against 320 at ``u_adapt/votes_captured[67]``), and
+hold in shift -26.2 ps at SS and -28.9 ps at FF::
+
+   hold: shift round slow setup WNS 19.8 ps, TNS 0.0 ps, hold WNS 14.8 ps, TNS 0.0 ps
+   hold: shift round fast setup WNS 212.4 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   hold: 51 new cells, 0 resized or moved, 114 nets unrouted
+
+Its route stopped after the first pass (about 35 minutes), as in the first
+try, on the same pin::
+
+   [ERROR DRT-1231] Pin u_dist45/coef_thresh\[21\]$_DFF_P_/SE does not have access point
+   hold: attempt 1 stopped at u_dist45/coef_thresh\[21\]$_DFF_P_/SE without an access point, net2303 unrouted
+
+``net2303`` is a scan-enable net of ``u_dist45``'s pocket. The round's retry
+unrouted it and routed again in the same session: 13,425 markers after that
+route's first pass, 2,003 after its fourth and about 1,800 from the fifth to
+the twentieth (1,799 at the end: 649 shorts, 331 spacings, 310 end-of-line
+keep-outs, 191 cut spacings, 148 left for recheck; 462 on M6 and 390 on M7).
+The final database made from it reads setup -93.6 ps at SS in func, hold
++19.9 ps at SS and -0.6 ps at FF, 28,154 cells (1.0% SLVT), and is not used;
+it is kept on the machine beside the build, and no sign-off ran on it.
+
+Two findings came from it:
+
+* Pin access run alone on the round's input (``pin_access`` in a session of
+  its own, 5 minutes on three threads) finds an access point on every one of
+  80,166 cell pins, so the error comes from the router's state during the
+  round, not from the placement. The rounds now write the pin's net to
+  ``reports/hold_MODE_access_nets.txt`` and stop, and the make stage runs the
+  round again from its input with that net unrouted from the start, up to
+  three times (commit b53cb41). That third try started at the end of the
+  session with ``net2303`` listed, and did not finish within it.
+* ``repair_design`` in the rounds does not see the extracted wires: it warns
+  ``EST-0027 no estimated parasitics. Using wire load models`` and sizes on
+  pin loads alone. In the shift round it inserted 4 buffers and the 16 slew
+  pins stayed (533 ps at ``u_adapt/votes_captured[62]`` on the extraction
+  after the round). A repair of those pins needs ``estimate_parasitics`` from
+  the round's global route before it, or sizing driven by the extracted
+  timing; not made.
+
+The skew stage on that database made 18 swaps in 130 trials, from 169 to 49
+port registers more than 40 ps from the mean at SS or FF, with 25 at SS and
+28 at FF over 44.4 ps.
+
 Final database without the shift round
 --------------------------------------
 
