@@ -428,6 +428,30 @@ clocks.
      - 1,799 router markers
      - 3,620.3 (top's own cells)
      - top-route-12.rst
+   * - top-route-12 shift round, from its input
+     - top
+     - b53cb41
+     - the shift round run again from its input with the net of the
+       DRT-1231 pin unrouted from the start: no DRT-1231; still routing at
+       the end of the session
+     -
+     -
+     -
+     -
+     - 109 router markers after twelve passes (in progress)
+     -
+     - top-route-12.rst
+   * - make ci
+     - both
+     - b53cb41
+     - on a clean clone on three cores beside the top's route, 40 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
    * - make ci
      - both
      - 705553d

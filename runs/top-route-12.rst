@@ -120,8 +120,12 @@ Two findings came from it:
   round, not from the placement. The rounds now write the pin's net to
   ``reports/hold_MODE_access_nets.txt`` and stop, and the make stage runs the
   round again from its input with that net unrouted from the start, up to
-  three times (commit b53cb41). That third try started at the end of the
-  session with ``net2303`` listed, and did not finish within it.
+  three times (commit b53cb41). The fourth try ran so, from the extraction
+  after the functional round with ``net2303`` listed: it passed the point
+  where the others stopped, with no DRT-1231, and its markers fell from 1,885
+  after the first pass to 479, 213, 154 and 109 after the twelfth (the func
+  round ended at 170). It was still routing when the session ended, so the
+  stages after it (``5_5_extract``, the skew stage, fill and GDS) did not run.
 * ``repair_design`` in the rounds does not see the extracted wires: it warns
   ``EST-0027 no estimated parasitics. Using wire load models`` and sizes on
   pin loads alone. In the shift round it inserted 4 buffers and the 16 slew
