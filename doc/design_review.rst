@@ -367,8 +367,9 @@ Findings on the landed design
        third, which unrouted that pin's net and routed again in the same
        session, ended with 1,799 markers. The rounds now stop on DRT-1231 and
        run again from their input with the pin's net unrouted from the start;
-       run so, the shift round routed past that point to 109 markers after
-       twelve passes, and had not finished when the session ended. Resizing could not bring whole late branches
+       run so, the shift round routed to 111 markers in its last pass, where
+       DRT-1231 stopped it at another scan-enable pin; the next try had not
+       finished when the session ended. Resizing could not bring whole late branches
        back, since a larger leaf driver loads the shared long-wire net above
        it, so a stage after the rounds swaps the Vt of the clock buffers above
        the late and early leaves, which needs no routing.

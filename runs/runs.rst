@@ -432,13 +432,14 @@ clocks.
      - top
      - b53cb41
      - the shift round run again from its input with the net of the
-       DRT-1231 pin unrouted from the start: no DRT-1231; still routing at
-       the end of the session
+       DRT-1231 pin unrouted from the start: routed to the last pass, which
+       stopped on DRT-1231 at another SE pin; the next try, with both nets,
+       was stopped by the end of the session
      -
      -
      -
      -
-     - 109 router markers after twelve passes (in progress)
+     - 111 router markers in the twentieth pass
      -
      - top-route-12.rst
    * - make ci

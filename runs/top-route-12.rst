@@ -124,8 +124,12 @@ Two findings came from it:
   after the functional round with ``net2303`` listed: it passed the point
   where the others stopped, with no DRT-1231, and its markers fell from 1,885
   after the first pass to 479, 213, 154 and 109 after the twelfth (the func
-  round ended at 170). It was still routing when the session ended, so the
-  stages after it (``5_5_extract``, the skew stage, fill and GDS) did not run.
+  round ended at 170), and stood at 111 in its last pass, the twentieth,
+  when it stopped on DRT-1231 at another scan-enable pin
+  (``u_dist23/blk_data[89]/SE``, net ``net2280``). The make stage then began
+  a fifth try with both nets listed, which the end of the session stopped, so
+  the stages after the round (``5_5_extract``, the skew stage, fill and GDS)
+  did not run. Every DRT-1231 so far was on the SE pin of a pocket register.
 * ``repair_design`` in the rounds does not see the extracted wires: it warns
   ``EST-0027 no estimated parasitics. Using wire load models`` and sizes on
   pin loads alone. In the shift round it inserted 4 buffers and the 16 slew
