@@ -345,13 +345,12 @@ Findings on the landed design
        scan ports, and hold from ``scan_in`` into the tiles' chain heads
        missed by 171.9 ps at SS in shift on run ``top-route-5``.
      - serious
-     - The interface description gives every port's budget in shift, its
-       clock and its reason. Timed at sign-off on the final database of run
-       ``top-route-12`` without its shift round: hold from ``scan_in`` into
-       the tiles' chain heads misses by 28.9 ps at FF (28 endpoints), against
-       171.9 ps on run ``top-route-5``. The shift round reads +8.1 ps at FF on
-       the same budgets before its route, which has not finished cleanly
-       (row C4).
+     - Fixed in shift. The interface description gives every port's budget
+       in shift, its clock and its reason. On the final database of run
+       ``top-route-12`` with its shift round, sign-off passes hold in shift at
+       every corner on those budgets, against -28.9 ps at FF without the
+       round and -171.9 ps on run ``top-route-5``. The round's hold cells
+       cost setup elsewhere (row C4).
      - sign-off of run ``top-route-12``
    * - C4
      - The repair rounds on the extracted wires have not finished a route.
@@ -361,15 +360,14 @@ Findings on the landed design
      - serious
      - Partly fixed. Each judgement reads every register's clock arrival
        from one timing update (36 trials in a few minutes), and the functional
-       round routed its changes and left 170 markers. The shift round's route
-       stopped on DRT-1231 on a scan-enable pin that pin access alone serves;
-       its second run was stopped when the machine ran out of memory, and a
-       third, which unrouted that pin's net and routed again in the same
-       session, ended with 1,799 markers. The rounds now stop on DRT-1231 and
-       run again from their input with the pin's net unrouted from the start;
-       run so, the shift round routed to 111 markers in its last pass, where
-       DRT-1231 stopped it at another scan-enable pin; the next try had not
-       finished when the session ended. Resizing could not bring whole late branches
+       round routed its changes and left 170 markers. The rounds stop on
+       DRT-1231 and run again from their input with the pin's net unrouted
+       from the start; run so, the shift round's fifth try routed its changes
+       in twenty passes to 100 markers, and make built the final database
+       from it. Open: that round read setup as met on its estimate of its
+       new cells' nets, and one of its hold cells (an HB4xp67 on 22 loads of
+       ``reset_first_n``) costs 83.2 ps of setup at SS in every mode on the
+       routed wires. Resizing could not bring whole late branches
        back, since a larger leaf driver loads the shared long-wire net above
        it, so a stage after the rounds swaps the Vt of the clock buffers above
        the late and early leaves, which needs no routing.

@@ -58,9 +58,10 @@ clock arrival. A chip flow without that tool must replace the reference pins
 with registers of its choosing.
 
 The top's Liberty carries the block's own clock tree in its arcs. Input hold
-arcs are large and positive (``eq_data[0]`` needs 305 ps at SS and 247 ps at
-FF on the final database of run ``top-route-12``), and the clock's minimum and
-maximum tree paths are 462 and 586 ps at SS and 295 and 401 ps at FF. Balance
+arcs are large and positive (``eq_data[0]`` needs 310 ps at SS and 249 ps at
+FF on the final database of run ``top-route-12`` with its shift round), and
+the clock's minimum and maximum tree paths are 460 and 586 ps at SS and 295
+and 403 ps at FF. Balance
 the chip's clock to ``clk`` against these, as the port budgets in the
 interface description assume.
 
@@ -181,9 +182,9 @@ power taken from their own runs of the same workload.
      - tile-route-3
    * - top, functional
      - 202.56 mW, 15.67 mW of it in the top's own cells
-     - 1.99%
-     - 1.02%
-     - top-route-12, without its shift round
+     - 1.98%
+     - 1.03%
+     - top-route-12 with its shift round
    * - top, shift
      - 41.32 mW in all
      - 0.43%
@@ -196,11 +197,12 @@ Not signed off
 --------------
 
 The tile is signed off. The top is not, and ``signoff/pending`` lists each
-miss with its figure. On the final database of run ``top-route-12`` hold
-misses in shift (``scan_in`` into the tiles' chain heads, -28.9 ps at FF) and
-in capture (-20.8 ps at FF), port-register skew reaches 48.3 ps against
-44.4 ps, 16 pins miss the slew limit, the route leaves markers, 30 DRC
-markers and 5 LVS shorts, and the ``rtl`` check finds the merged sign copies
-of the second coefficient bank. Flat timing of the hierarchy misses
-hold by up to 23.3 ps. Treat the top's views as preliminary until these
-close.
+miss with its figure. On the final database of run ``top-route-12`` with its
+shift repair round, setup misses by 83.2 ps at SS on 38 paths from the first
+reset register into ``u_perf``, hold misses by 1.1 ps at FF on one port path
+in func and capture, port-register skew reaches 47.9 ps against 44.4 ps, 38
+pins miss the slew limit at SS, the route leaves 116 markers, 19 DRC markers
+and one LVS short, and the ``rtl`` check finds the merged sign copies of the
+coefficient levels. Hold in shift is met. ``make views`` wrote and checked
+the views of both levels from these final databases. Treat the top's views
+as preliminary until these misses close.

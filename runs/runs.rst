@@ -442,6 +442,45 @@ clocks.
      - 111 router markers in the twentieth pass
      -
      - top-route-12.rst
+   * - top-route-12 shift round, routed
+     - top
+     - b53cb41 (main at ea265b3)
+     - the shift round's fifth try, from its input with both nets listed:
+       twenty passes to 100 markers, no DRT-1231; extraction, skew stage,
+       fill, extraction and GDS by make; the top of record
+     - -83.2 (sign-off, SS, every mode)
+     - -1,697
+     - -1.1 (sign-off, FF, capture)
+     - 0
+     - 100 router markers; sign-off's DRC 19 markers beyond a stock block's
+     - 3,620.3 (top's own cells)
+     - top-route-12.rst
+   * - make signoff
+     - both
+     - ea265b3
+     - from a clean checkout with ``build/`` linked: tile ``SIGNOFF PASS``
+       in both variants, top ``SIGNOFF OPEN`` in the workload variant, its
+       shift variant stopped by the kernel's out-of-memory killer; own
+       checks (see the README, Release 1.0)
+     - -83.2 (top)
+     - -1,697
+     - -1.1 (top, FF)
+     -
+     - 116 routing markers, 19 DRC markers (top)
+     -
+     - top-route-12.rst
+   * - eec_tile --release
+     - tile
+     - ea265b3
+     - ``signoff run --release`` on the tile of record: ``SIGNOFF PASS``
+       (27 checks passed)
+     - +9.6
+     - 0
+     - +5.6
+     -
+     - none
+     - 6,021.2
+     - tile-route-3.rst
    * - make ci
      - both
      - b53cb41

@@ -142,6 +142,100 @@ The skew stage on that database made 18 swaps in 130 trials, from 169 to 49
 port registers more than 40 ps from the mean at SS or FF, with 25 at SS and
 28 at FF over 44.4 ps.
 
+The shift round, routed
+-----------------------
+
+The fifth try of the shift round ran under make at commit b53cb41 (the code
+of main at ea265b3), from the extraction after the functional round, with
+``net2303`` and ``net2280`` listed in ``reports/hold_shift_access_nets.txt``
+from the tries before. It made no DRT-1231. Its route ran twenty passes in
+1 h 37 min on twelve threads (peak 26.7 GB), and the markers went::
+
+   1893 493 453 213 179 154 141 138 138 134 111 109 108 108 106 104 101 121 113 109 100
+
+::
+
+   hold: shift round slow setup WNS 19.8 ps, TNS 0.0 ps, hold WNS 14.8 ps, TNS 0.0 ps
+   hold: shift round fast setup WNS 212.4 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   hold: 2 nets unrouted for pins that a former attempt found without an access point
+   hold: 66 more nets unrouted for their router markers
+   hold: 51 new cells, 0 resized or moved, 116 nets unrouted
+   hold: 100 DRC markers after the last iteration
+
+Make then ran ``5_5_extract``, the skew stage, fill and extraction, and the
+stream to GDS (``make build/eec_top12/6_final.gds``, all finished by 15:30
+UTC). The folder was then renamed to ``build/eec_top``, with the paths in its
+stamps rewritten, and ``make build/eec_top/6_final.odb`` found every stage
+current. This final database is the top of record from now on.
+
+::
+
+   finish: 28154 cells, 3620.3 um2, LVT 27886, RVT 3, SLVT 265 (0.9%)
+   skew: 15 buffers swapped in 221 trials, 121 port registers more than 40 ps from the mean at SS or FF, the worst 47.8 ps
+   skew: slow mean 540.0 ps, 48 port registers over 44.4 ps from it
+   skew: fast mean 353.4 ps, 43 port registers over 44.4 ps from it
+
+Own timing of the final database, each mode's constraints alone as sign-off
+reads them (OpenSTA in OpenROAD, the tile's routed views, the final SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at SS
+     - hold at SS
+     - hold at FF
+   * - func
+     - +60.9 ps
+     - +40.5 ps
+     - +15.5 ps
+   * - capture
+     - +60.9 ps
+     - +40.5 ps
+     - +24.3 ps
+   * - shift
+     - -107.9 ps
+     - +14.9 ps
+     - +5.9 ps
+
+Hold now passes in every mode at both corners, and setup in shift fails.
+The skew stage, which times func with the test pins free (the flow's view,
+which also times the scan and capture paths), read setup -83.2 ps at SS.
+Both misses come from two of the round's hold cells:
+
+* ``hold13356``, an HB4xp67 on the fan-out of ``reset_first_n`` into
+  ``u_perf``, drives 22 loads and 18.9 fF, with 201 ps of delay and 263 ps
+  of slew at SS on the extracted wires;
+* ``u_regs/hold13374``, an HB4xp67 of 81 ps, and ``u_adapt/hold12446``, a
+  BUFx2 on 33 loads, on the path from ``reset_first_n`` (clk) to
+  ``u_adapt/acc_t`` (``scan_clk_top``).
+
+The round read shift setup at +19.8 ps after putting them in, with the new
+cells' nets estimated from placement; on their routed wires the same paths
+lose about 130 ps more. Replacing ``hold13356`` by a BUFx4 of the same width,
+timed in the same way, brings shift setup to -14.2 ps and func (flow's view)
+to +3.8 ps, and the hold through it stays met (+13.0 ps at FF in shift).
+It is not made: the BUFx4's output pin ends 3 nm short of the via that the
+route put on the HB4xp67's output, so the swap needs a local reroute, which
+in this flow is a full pass of the detailed router (about 35 minutes).
+
+The 16 slew pins stay, and each sits on a long routed net with one sink:
+
+* ``u_adapt/votes_captured[62]``, ``[64]`` and ``[67]``, registers in tile 1's
+  west notch at x = 207.2 um, are fed by BUFx12 repeaters in the row channel
+  at about (276, 98) um, 119 um away by Manhattan distance, over routed nets
+  of 261 to 272 um;
+* the inputs of six repeaters (``wire2198/A`` at 520 ps and others) on
+  ``u_tile1/scan_out[3]``, ``[11]`` and ``[14]``: the tile's pin is at
+  x = 209.35 um, the repeaters at about (225 to 235, 97) um, and the routed
+  nets are 203 to 260 um long, driven from inside the tile;
+* ``u_top_clock_gate/u_icg/SE``, on a net of 256 um with one sink.
+
+The routes run two to three times their Manhattan length, because no
+horizontal layer crosses a tile (review row C1). ``repair_design`` in the
+rounds sees these nets on pin loads alone (EST-0027), so it does not split
+them.
+
 Final database without the shift round
 --------------------------------------
 
@@ -273,3 +367,67 @@ points under its limit. Against run ``top-route-5`` (1.28% and 1.07%) the
 VDD drop rose. Its worst point is at (415.2, 105.6) um, in the row channel
 just east of the south-east pocket's wall (cells of ``u_dist45``); the cause
 was not traced further.
+
+Sign-off of the made database
+-----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+ea265b3 with ``build/`` linked to the machine's build folder (signoff 1.6d,
+pinned to twelve cores; top variants on six each). It found every stage
+current. The workload variant of the top::
+
+   SIGNOFF OPEN eec_top-func (not signed off): 19 passed; open: rtl, placement, macros, routing, drc, lvs, slack, clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - with the shift round (this run)
+     - without it (commit a2774e3)
+   * - slack
+     - 40 of 45: setup -83.2 ps at SS in func, shift and capture (38
+       endpoints, ``reset_first_n`` into ``u_perf/snapshot``); hold -0.9 ps
+       in func and -1.1 ps in capture at FF (``eq_data[760]`` into
+       ``u_dist67/blk_data[284]``); hold in shift met
+     - setup met; hold -28.9 ps in shift and -20.8 ps in capture at FF
+   * - clocks
+     - 15 of 21: port-register skew 47.7, 47.9 and 47.8 ps at SS, TT and FF
+       against 44.4 ps
+     - 48.3, 47.4 and 45.6 ps
+   * - electrical
+     - 10 of 19: 38 slew pins at SS, 11 at TT, 7 at FF, worst 0.541 ns
+     - 16, 11 and 8
+   * - routing
+     - 4 of 20 rule items pass; 116 markers, 74 of them M6 shorts
+     - 4 of 25; 193 markers, 65 M6 shorts
+   * - drc
+     - 3 of 6: 19 markers in 3 rules beyond a stock block's (14 M6 bends
+       near x = 413.35 um, 1 M7 bend, 4 M7 spacings)
+     - 30 in 5 rules
+   * - lvs
+     - 6 of 7: 1 short (VDD, VSS, ``dec_valid[5]``, ``dec_valid[6]``)
+     - 5 shorts
+   * - rtl
+     - 6 of 7: the merged sign copies of the coefficient levels
+     - the same
+   * - crossings, exceptions, levels
+     - pass
+     - failed (rows left that matched nothing, and a tile report older than
+       the RTL)
+   * - ir
+     - VDD 1.98%, VSS 1.03% at 202.56 mW (limit 2.08%)
+     - 1.99% and 1.02%
+   * - placement, macros
+     - the tool rows (each tile judged by its bounding box)
+     - the same
+
+The shift variant ran beside it and was killed by the kernel when memory
+ran out (a 10.3 GB process, with the workload variant and a tile
+``--release`` run on the machine's 47 GB), after its first five checks; its
+power, IR and levels checks then ran alone
+(``--only power,ir,levels --out build/so_top_full_shift_ir``):
+power 41.32 mW (each tile at 4.622 mW from its own shift run), static IR
+VDD 0.43% and VSS 0.51% against 2.08%, and the levels check, all passed
+(``SIGNOFF PARTIAL``). The functional workload sets the worst drop at both
+levels.
