@@ -194,7 +194,9 @@ module eec_distribute #(
   logic [14:0]                 coef_square;
   logic                        derive_enable;
   logic                        clk_derived;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]                 derived_level;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [107:0]                derived_thresh;
   logic [20*NUM_PATTERNS-1:0]  derived_energy;
 
@@ -228,11 +230,24 @@ module eec_distribute #(
     .gated_clk   (clk_derived)
   );
 
+  // Each level keeps only the bits that its range needs, so that every sign is one register: with C in
+  // [-128, 127], levels 0 and 3 lie in [-48, 48] (7 bits) and levels 1 and 2 in [-16, 16] (6 bits). With
+  // all eight bits registered, synthesis merged the sign copies with the bit below, and the netlist's
+  // registers then differed from the RTL's in cycle 0, before the first load.
+  logic [6:0] level_outer [2];
+  logic [5:0] level_inner [2];
+
   always_ff @(posedge clk_derived) begin
-    coef_level <= derived_level;
+    level_outer[0] <= derived_level[6:0];
+    level_inner[0] <= derived_level[13:8];
+    level_inner[1] <= derived_level[21:16];
+    level_outer[1] <= derived_level[30:24];
     coef_thresh <= derived_thresh;
     coef_energy <= derived_energy;
   end
+
+  assign coef_level = {level_outer[1][6], level_outer[1], {2{level_inner[1][5]}}, level_inner[1],
+                       {2{level_inner[0][5]}}, level_inner[0], level_outer[0][6], level_outer[0]};
 
   // Count delivered blocks
   assign delivered = dec_valid & {2{reset_second_n}};
