@@ -5,6 +5,7 @@ create_clock -name clk -period 888.8 [get_ports clk]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 
 source flow/sdc/eec_tile.ports.sdc
+source flow/sdc/eec_tile.drive.sdc
 
 # Scan enable left free of case analysis
 # scan_en changes only while clk is stopped and every sign-off mode holds it by case analysis, so its own

@@ -10,12 +10,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Drivers and loads of the top
-# Every data port faces a register of the top in a pocket or in the north strip, behind a BUFx4.
+# Loads of the top
 # The outputs see up to 90 um of M7 across the north row, about 14 fF with the register's pin.
-# The clock's driver is set by each mode, because the timing views must be written without it.
+# The drivers of the clock and the data ports are set by each mode (eec_tile.drive.sdc for the data),
+# because the timing views must be written without them.
 set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
 set_load 15 [all_outputs]
 
 # Port budgets against the mean clock arrival at the tile's registers

@@ -10,3 +10,4 @@ set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/sdc/eec_tile.ports.sdc
+source flow/sdc/eec_tile.drive.sdc

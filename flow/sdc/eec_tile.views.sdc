@@ -1,7 +1,7 @@
 # Tile constraints for the timing views
 
 # Main clock, ideal at the port
-# The clock port has no driving cell, since write_timing_model would add its delay to every arc.
+# The clock and data ports have no driving cell, since write_timing_model would add its delay to every arc.
 create_clock -name clk -period 888.8 [get_ports clk]
 
 source flow/sdc/eec_tile.ports.sdc

@@ -9,7 +9,7 @@ TILE_RTL := $(addprefix rtl/,$(addsuffix .sv,$(TILE_UNITS)))
 
 export TILE_BUILD := $(TILE)
 export TILE_SDC := flow/sdc/eec_tile.flow.sdc
-TILE_SDC_FILES := $(TILE_SDC) flow/sdc/eec_tile.ports.sdc
+TILE_SDC_FILES := $(TILE_SDC) flow/sdc/eec_tile.ports.sdc flow/sdc/eec_tile.drive.sdc
 
 # Run a stage into its log, showing the script's own progress lines
 define run_stage

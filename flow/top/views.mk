@@ -72,7 +72,7 @@ define inline_sdc
 	@echo "views: wrote $@"
 endef
 
-$(VIEWS)/eec_tile/eec_tile.%.sdc: flow/sdc/eec_tile.%.sdc flow/sdc/eec_tile.ports.sdc
+$(VIEWS)/eec_tile/eec_tile.%.sdc: flow/sdc/eec_tile.%.sdc flow/sdc/eec_tile.ports.sdc flow/sdc/eec_tile.drive.sdc
 	$(inline_sdc)
 
 $(VIEWS)/eec_top/eec_top.%.sdc: flow/sdc/eec_top.%.sdc flow/sdc/eec_top.common.sdc
