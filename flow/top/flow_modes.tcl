@@ -16,15 +16,16 @@ set_case_analysis 0 [get_pins u_apb_clock_mux/u_select_ao22/B2]
 # sign-off times it there, so the flow keeps only their hold.
 set_false_path -setup -to [get_pins */SI]
 
-# Hold margin at the tiles' clock pins, for the top's drivers into the tiles' views
-# A tile's view lumps each input's wire and gate load into one pin capacitance, so the top's driver into it
-# reads slower than in flat timing of both netlists: on run top-route-12 the inverter before u_tile5's
-# coef_thresh[31] pin took 22.0 ps into the view and 12.9 ps flat, 13.0 ps of the 18.9 ps by which flat
-# timing read that path worse (design review, C6). Every check at a tile's clock pin therefore gets 14 ps of
-# hold uncertainty beyond the constraints' 8 ps here, so that the flow's repairs leave that much for flat
-# timing. This only tightens the flow: the constraints that sign-off reads are unchanged. A pin's uncertainty
-# replaces its clock's in OpenSTA, and an unset side reads as zero, so the setup uncertainty of 27 ps is set
-# on the pins again.
+# Hold margin at the tiles' clock pins, for the paths that a tile's view reads kinder than flat timing
+# On run top-route-12 flat timing of both netlists read hold from u_dist45/coef_thresh[31] into tile 5 23.1 ps
+# worse than the top's flow through the tile's FF view (design review, C6). 4.2 ps came from the data ports'
+# driving cell in the view's constraints, which the views now leave out. Of the other 18.9 ps, 13.0 ps are the
+# driver, which a view's lumped pin capacitance makes slower than flat (22.0 ps against 12.9 ps), and 5.9 ps
+# the hold constraint, which a view gives as one number for any slew at the tile's clock pin. Every check at a
+# tile's clock pin therefore gets 19 ps of hold uncertainty beyond the constraints' 8 ps here, so that the
+# flow's repairs leave that much for flat timing. This only tightens the flow: the constraints that sign-off
+# reads are unchanged. A pin's uncertainty replaces its clock's in OpenSTA, and an unset side reads as zero,
+# so the setup uncertainty of 27 ps is set on the pins again.
 set tile_clock_pins [get_pins -of_objects [get_cells u_tile*] -filter "name == clk"]
-set_clock_uncertainty -hold 22 $tile_clock_pins
+set_clock_uncertainty -hold 27 $tile_clock_pins
 set_clock_uncertainty -setup 27 $tile_clock_pins
