@@ -398,12 +398,18 @@ Findings on the landed design
        Sign-off times the tile through a view of its own and passes hold in
        func there.
      - serious
-     - Open. The fix planned for the next top run: the tile's views without a
-       driving cell on the data ports, and the repair rounds' hold margin on
-       the tile pins set from the flat reading. Changing the views now would
-       rebuild the top from its placement.
+     - Fixed in the flow, not yet shown on a final top. The data ports'
+       driving cell is in ``eec_tile.drive.sdc``, which the modes and the flow
+       source and the views do not: the FF view of the tile rebuilt at commit
+       6fe5c17 gives ``coef_thresh[31]`` a hold constraint of 106.1 ps (rise),
+       as predicted. The top's flow gives every check at a tile's clock pin
+       19 ps of hold uncertainty beyond the constraints' 8 ps
+       (``flow/top/flow_modes.tcl``), the rest of the gap measured on this
+       path; sign-off's constraints are unchanged. Flat timing of a final
+       top built so has not run yet.
      - flat timing (``make flat-sta``) on run ``top-route-12``; views written
-       both ways at FF in sessions of their own
+       both ways at FF in sessions of their own; the FF view of the tile
+       rebuilt at 6fe5c17
 
 Review of the narrowed coefficient offer
 ----------------------------------------

@@ -32,6 +32,15 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_dont_use $layout_dont_use
 
+# Estimate the nets that the round changes from their placement, and keep the extraction for the rest
+# With no parasitics source set, the resizer warns EST-0027 and times the nets that it makes or changes on
+# their pins alone, with no wire. So the shift round of run top-route-12 read setup +19.8 ps at SS after it
+# had put an HB4xp67 on 22 loads of reset_first_n, and sign-off read -83.2 ps on the routed net; and
+# repair_design sized the long single-sink nets on pin loads alone, leaving 38 pins over the slew limit.
+# Setting the source to placement without estimating keeps every extracted net as read (a probe on the
+# tile's extraction read the same slack before and after) and estimates only the nets that change.
+est::set_parasitics_src placement
+
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts [format "hold: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
