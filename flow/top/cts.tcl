@@ -22,10 +22,19 @@ set_wire_rc -clock -layer M5
 # Build the tree from the clk pin through the stagger gates
 # The root net reaches the nine stagger gates in the pockets and the centre, and the ten flops of the
 # phase counter and the first reset register. Clock buffers stay LVT like the flops.
+# The tree builder splits the sinks of each region between its two branches, each branch taking at most the
+# clustering_unbalance_ratio of them (0.6 by default). The top's registers are not spread evenly over the die,
+# so at 0.6 the east branch of the registers' tree took the lane registers of u_dist01 at x = 106 um from a
+# branch point at x = 403 um, through three long-wire buffers: they were clocked 100.6 ps after the mean at
+# SS, and the tree stage's hold repair stopped at -62.5 ps (SS) and -87.2 ps (FF) with RSZ-0064 (tree stage
+# of the build at commit 3e84550). At 0.8 the branches follow the registers' places: no port register lies
+# more than 44.4 ps from the mean (worst -42.6 ps at SS), and the repair met hold with 15.0 ps at SS and
+# 12.2 ps at FF; 0.95 left 15 port registers over 44.4 ps at SS.
 set_max_transition 50 -clock_path [all_clocks]
 puts "cts: [llength [get_cells -hierarchical -filter "ref_name == $clock_gate_cell"]] clock gates, [llength [all_registers -edge_triggered]] registers"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 16 -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter 40 -sink_clustering_size 16 -repair_clock_nets \
+  -clustering_unbalance_ratio 0.8
 puts "cts: [llength [get_cells -hierarchical clkbuf*]] clock buffers"
 
 # Move the tree's buffers out of the central channels
