@@ -529,3 +529,76 @@ clocks.
      -
      -
      - README, Using it
+   * - make ci
+     - both
+     - 870b354
+     - bench, coverage and mutants at both levels; both flows through
+       placement, 34 minutes on a clean clone on three cores beside the
+       tile's route
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
+   * - tile-route-3 rebuilt
+     - tile
+     - 6fe5c17
+     - synthesis to views and GDS by make, the views without the data
+       ports' driving cell; the same figures as tile-route-3
+     - +9.6
+     - 0
+     - +5.6
+     - 0
+     - 2 router markers before the ECO, none after the hold round
+     - 6,021.2
+     - top-route-13.rst
+   * - make signoff-tile, eec_tile --release
+     - tile
+     - c47c836
+     - ``SIGNOFF PASS`` in both variants (27 checks each) on the rebuilt
+       tile, and with ``--release`` (28 checks)
+     - +9.6
+     - 0
+     - +5.6
+     -
+     - none
+     - 6,021.2
+     - top-route-13.rst
+   * - top-route-13 tree stage
+     - top
+     - 3e84550, a7470cb
+     - clock tree from the same placement at unbalance ratios 0.6 (stock),
+       0.8 and 0.95; 0.8 taken
+     - -15.8 (0.8)
+     - -71.6
+     - +12.2 (0.8, FF)
+     -
+     -
+     -
+     - top-route-13.rst
+   * - top-route-13 global route
+     - top
+     - a7470cb
+     - global route with repair on the tree of ratio 0.8
+     - +14.3
+     - 0
+     - +14.5 (FF)
+     - 0
+     -
+     - 27,642 cells (top's own)
+     - top-route-13.rst
+   * - make ci
+     - both
+     - a7470cb
+     - bench, coverage and mutants at both levels; both flows through
+       placement, 28 minutes on a clean clone on three cores beside the
+       top's tree stage and the tile's sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
