@@ -35,7 +35,10 @@ most of it in the three detailed routes (route, ECO, hold round).
    SIGNOFF PASS eec_tile-shift: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 ``goals`` now passes too, with the die at 12,518 um2 against the outline
-goal of 12,520 um2. The 18 figures that ``--record`` wrote to
+goal of 12,520 um2. ``signoff run signoff/eec_tile.toml --release`` on the
+same database (workload variant, three cores beside the top's runs) gave::
+
+   SIGNOFF PASS eec_tile-func: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults The 18 figures that ``--record`` wrote to
 ``runs/signoff.csv`` are those of run ``tile-route-3`` to the last digit.
 
 The tree stage: far leaves of the registers' tree
