@@ -334,9 +334,14 @@ Findings on the landed design
        at 8 ps: 5,462 hold buffers against 10,214 at 30 ps in run
        ``top-route-11``. The skew stage swaps the Vt of the clock buffers
        above late and early leaves after the rounds (155 port registers more
-       than 40 ps from the mean became 94 in run ``top-route-12``). Open: the
-       leaves below the tree's long-wire buffers, 32 port registers still over
-       44.4 ps at SS, and the shift of hold between the tree and the
+       than 40 ps from the mean became 94 in run ``top-route-12``). The
+       leaves below the tree's long-wire buffers came from the tree builder's
+       split of each region's sinks, at most 60% to a branch: the lanes of
+       ``u_dist01`` at x = 106 um hung from a branch point at x = 403 um
+       (run ``top-route-13``, tree stage). At an unbalance ratio of 0.8 the
+       tree stage has no port register over 44.4 ps from the mean (134 at
+       0.6) and meets hold at both corners. Open: the same after the route
+       and the rounds, and the shift of hold between the tree and the
        extracted route, which no run of the current flow has measured.
      - run ``top-route-11``, tree stage at both margins; run
        ``top-route-12``, skew stage and sign-off
