@@ -122,3 +122,95 @@ The other changes to the flow
   the limit from 52,074 to 70. The source ``detailed_routing`` stopped
   ``repair_design`` with RSZ-0074 (no global route for the routed nets),
   with and without a global route in the session, and is not used.
+
+Global route, detailed route and extraction
+-------------------------------------------
+
+Make ran the tree stage, the shift stage and the global route at commit
+a7470cb, on six cores (the tree stage as in the study above, to the same
+figures)::
+
+   global_route: no overflow
+   global_route: routed slow setup WNS -107.7 ps, TNS -1675.3 ps, hold WNS -6.9 ps, TNS -38.1 ps
+   global_route: 26 slew and capacitance misses after the repaired route
+   global_route: repaired slow setup WNS 14.3 ps, TNS 0.0 ps, hold WNS 23.3 ps, TNS 0.0 ps
+   global_route: repaired fast setup WNS 125.1 ps, TNS 0.0 ps, hold WNS 14.5 ps, TNS 0.0 ps
+
+Top-route-12 read +0.3 ps, +30.2 ps and +15.0 ps at the same point. The 26
+slew and capacitance misses, left to the rounds as before, include seven
+HB4xp67 hold cells of the shift stage that drive ``scan_in`` pins of tiles 4
+and 6 from about 50 um away (``hold12162`` at (207.7, 48.9) um into
+``u_tile6/scan_in[0]``: 543.6 ps of slew and 28.3 fF against 23.0 fF), and
+the long nets into ``reset_first_n``'s D pin (683.8 ps) and the top clock
+gate's SE pin (550.2 ps).
+
+The detailed route (six passes, twelve threads, 54 minutes) went::
+
+   11515 2589 2360 328 202 189
+
+against 180 after six passes in 78 minutes on ``top-route-12``. Fill and
+extraction then gave, in the flow's view of func (test pins free, 27 ps of
+hold uncertainty at the tiles' clock pins)::
+
+   finish: 27642 cells, 3546.7 um2, LVT 27383, RVT 0, SLVT 259 (0.9%)
+   finish: slow setup WNS -51.8 ps, TNS -551.2 ps, hold WNS 11.6 ps, TNS 0.0 ps
+   finish: fast setup WNS 134.9 ps, TNS 0.0 ps, hold WNS -10.3 ps, TNS -892.1 ps
+
+The worst hold paths at FF run from ``u_dist45``'s coefficient registers into
+tiles 4 and 5, within the 19 ps that the flow adds at the tiles' pins: the
+tiles' views read them at about +8.7 ps. The repair rounds come next, and did
+not run in this session.
+
+.. image:: img/top_route13_route.png
+   :width: 600
+   :alt: detailed route of run top-route-13, cells coloured by unit
+
+The router's markers at the tiles' walls
+----------------------------------------
+
+The route's marker report, by type and layer (``reports/route_drc.rpt``)::
+
+   67 Short on M6         18 Metal Spacing on M3   15 EolKeepOut on M4   14 Short on M4
+    9 Short on M5          9 Short on M3            9 Cut Short on V4      9 Cut Short on V5
+    7 Metal Spacing on M6  5 Metal Spacing on M7    4 Short on M7          3 Short on M2
+    3 Cut Short on V2      3 Cut Short on V3        3 EndOfLine on M6      9 others
+
+Of the 189 markers, 67 are M6 shorts, and 55 of them lie at the notch walls
+of the tiles (24 at x = 413.4 um, the wall of tiles 2 and 5; 15 at 209.3 um,
+14 at 102.4 um and 2 at 520.3 um), with 10 more M6 spacing and end-of-line
+markers at the same walls. On
+each, a top wire on M6 begins 0.6 to 0.8 um inside the tile's body and runs
+east into the notch; the marker is its overlap with the M6 blockage that
+the flow draws over the L and with the tile's own VDD or VSS rail, which
+ends 72 nm inside the wall. Most of these nets join only cells of the
+pockets (``net2537``, ``net2534``, ``net2524``: two pins each, none on a
+tile). They come down from an M7 track just inside the wall to M6 there,
+since M7 crosses the tiles and the blockage stops only M6. Blocking V6 over
+the L as well should move those drops into the notch. That was tried by a
+detailed route of this run's global-route database with V6 blocked wherever
+M6 is (see below).
+
+Flat timing before the rounds
+-----------------------------
+
+``make flat-sta`` on this run's extraction (``FLAT_TOP_NETLIST`` and the
+top's SPEF set to ``5_3_extract``; the rebuilt tile's final netlist and
+SPEF) gave, before any repair round::
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS  hold top>tile  tile>top  tile>tile  in tile  in top
+   func     SS          -14.0      -14.0      -3.7      -6.0            7.2       7.0       none     19.9    -3.7
+   func     FF          167.4        0.0      -7.5    -105.6           -6.4      -1.1       none      4.9    -7.5
+   shift    SS           48.1        0.0       2.0       0.0           50.7      54.7       none     19.9     2.0
+   shift    FF          202.0        0.0       3.2       0.0           16.6      17.6       none      4.9     3.2
+   capture  SS          -13.8      -13.8      -3.6      -5.4            7.2       7.0       none     19.9    -3.6
+   capture  FF          167.5        0.0      -7.4    -104.5           -6.4      -1.1       none      4.9    -7.4
+
+Hold from the top into the tiles reads -6.4 ps at FF flat (``u_dist45``'s
+coefficient registers into tile 4), where the flow, through the views and
+the 19 ps added at the tiles' clock pins, read -10.3 ps on the same kind of
+path: the margin covers the gap between the views and flat timing here,
+with about 4 ps to spare. On the final top of ``top-route-12``, after both
+rounds, flat timing had read -14.3 ps on these paths while the flow read them
+as met. The misses inside the top (-7.5 ps, equalizer ports into the pockets'
+lane registers) and setup (-14.0 ps at SS) are what the functional round
+repairs. Shift passes flat at both corners.
