@@ -410,8 +410,11 @@ Findings on the landed design
        as predicted. The top's flow gives every check at a tile's clock pin
        19 ps of hold uncertainty beyond the constraints' 8 ps
        (``flow/top/flow_modes.tcl``), the rest of the gap measured on this
-       path; sign-off's constraints are unchanged. Flat timing of a final
-       top built so has not run yet.
+       path; sign-off's constraints are unchanged. On the extraction of run
+       ``top-route-13``, before its repair rounds, flat timing reads the top's
+       paths into the tiles at -6.4 ps at FF where the flow reads -10.3 ps,
+       so the flow's repair now covers them; flat timing of a final top
+       built so has not run yet.
      - flat timing (``make flat-sta``) on run ``top-route-12``; views written
        both ways at FF in sessions of their own; the FF view of the tile
        rebuilt at 6fe5c17
