@@ -188,7 +188,36 @@ tile). They come down from an M7 track just inside the wall to M6 there,
 since M7 crosses the tiles and the blockage stops only M6. Blocking V6 over
 the L as well should move those drops into the notch. That was tried by a
 detailed route of this run's global-route database with V6 blocked wherever
-M6 is (see below).
+M6 is, with the same script and twelve threads otherwise, and was rejected::
+
+   route passes, V6 blocked:   11857 2640 2410 378 264 243
+   route passes, as made:      11515 2589 2360 328 202 189
+
+.. list-table::
+   :header-rows: 1
+
+   * - markers after six passes
+     - as made
+     - V6 blocked over the L
+   * - all
+     - 189
+     - 243
+   * - M6 shorts
+     - 67
+     - 65
+   * - V6 cut shorts
+     - 0
+     - 44 (38 at the walls)
+
+The router placed its V6 cuts over the blockage as well, so the wires do not
+come down from M7 in the notch because they cannot, not because they may
+not. The likelier cause is the global route: a gcell at a wall holds both a
+strip of the tile's body and of the notch, the blockage only lowers its M6
+capacity, and the guides then give the detailed router an M6 segment that
+starts over the body. Not tried yet: guides that keep M6 out of the wall's
+gcells, or a blockage on M7 in a strip along each wall inside the body, so
+that the drops' gcell lies in the notch. The flow is unchanged by this
+trial.
 
 Flat timing before the rounds
 -----------------------------
