@@ -602,3 +602,28 @@ clocks.
      -
      -
      - README, Using it
+   * - top-route-13 route and extraction
+     - top
+     - a7470cb
+     - detailed route, six passes in 54 minutes; fill and extraction; flat
+       timing of the extraction with the rebuilt tile (flow's view of func
+       below, flat in the record)
+     - -51.8
+     - -551.2
+     - -10.3 (FF, 19 ps of it the flow's margin at the tiles)
+     - 0
+     - 189 router markers, 55 of them M6 shorts at the notch walls
+     - 3,546.7 (top's own cells)
+     - top-route-13.rst
+   * - top-route-13 V6 trial
+     - top
+     - a7470cb
+     - detailed route of the same global route with V6 blocked over the
+       tiles' L; rejected
+     -
+     -
+     -
+     -
+     - 243 router markers (44 V6 cut shorts)
+     -
+     - top-route-13.rst
