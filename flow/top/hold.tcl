@@ -102,7 +102,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
-global_route -start_incremental
+# No incremental global route is open during the repairs. With the parasitics source set, every estimate
+# of a changed net also updated the incremental route's changed nets, and the functional round of run
+# top-route-13 stopped in its first setup repair with GRT-0703 (no routed segment reaches the pin position),
+# also with the source set again after the incremental route was opened. The nets are routed globally once the
+# changes are made and unrouted (below).
 set tap_nets {}
 if {$mode eq "func"} {
   # Find the delay chain in front of the root registers
@@ -461,7 +465,10 @@ puts "hold: $new_cells new cells, $changed_cells resized or moved, $unrouted net
 # same session left 13,425 markers after the first pass and 1,800 after twenty (run top-route-12, shift
 # round, second try). So the pin's net is written to the access file and the session stops; the make stage
 # then runs the round again from its input, with that net unrouted from the start, up to three times.
-global_route -end_incremental -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion
+# The global router routes only the nets without wires (a probe on the tile's routed database: a full global
+# route took 3 s and skipped every routed net), with the global route stage's capacity reduction.
+set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)
+global_route -congestion_report_file $reports/hold_${mode}_congestion.rpt -allow_congestion -verbose
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $reports/hold_${mode}_drc.rpt -droute_end_iter $::env(TOP_DRT_END_ITER) \
   -verbose 1} message]
