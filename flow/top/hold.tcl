@@ -101,6 +101,21 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+# The signal net of every cell's pins, so that the nets which a removed buffer joins are found below
+proc signal_nets {inst} {
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+set before_nets [dict create]
+foreach inst [$block getInsts] {
+  dict set before_nets [$inst getName] [signal_nets $inst]
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # No incremental global route is open during the repairs. With the parasitics source set, every estimate
 # of a changed net also updated the incremental route's changed nets, and the functional round of run
@@ -398,10 +413,15 @@ if {[catch {check_placement -verbose -report_file $reports/hold_${mode}_place_ch
 }
 global_connect
 
-# Unroute every net of a new, resized or moved cell
+# Unroute every net of a new, resized, moved or reconnected cell, and every net of a removed one
+# A removed buffer joins its output's loads to its input's net, whose wires then reach only its old pins: the
+# functional round of run top-route-13 stopped in its detailed route on two such nets (DRT-0206, a pin not
+# visited) when only new, resized and moved cells' nets were unrouted.
 set touched [dict create]
 set new_cells 0
 set changed_cells 0
+set rewired_cells 0
+set removed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -409,6 +429,25 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
     incr changed_cells
   } else {
+    # An unchanged cell: only the nets of its pins that were connected again
+    set old_nets [dict get $before_nets $name]
+    set new_nets [signal_nets $inst]
+    if {$old_nets eq $new_nets} {
+      continue
+    }
+    incr rewired_cells
+    foreach pin [lsort -unique [concat [dict keys $old_nets] [dict keys $new_nets]]] {
+      set old [expr {[dict exists $old_nets $pin] ? [dict get $old_nets $pin] : ""}]
+      set new [expr {[dict exists $new_nets $pin] ? [dict get $new_nets $pin] : ""}]
+      if {$old eq $new} {
+        continue
+      }
+      foreach net_name [list $old $new] {
+        if {$net_name ne "" && [set net [$block findNet $net_name]] ne "NULL"} {
+          dict set touched $net_name $net
+        }
+      }
+    }
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -418,6 +457,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+dict for {name nets} $before_nets {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  incr removed_cells
+  foreach net_name [dict values $nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
+    }
+  }
+}
+puts "hold: $rewired_cells cells reconnected and $removed_cells removed"
 foreach name $tap_nets {
   dict set touched $name [$block findNet $name]
 }
