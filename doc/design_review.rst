@@ -375,8 +375,18 @@ Findings on the landed design
        routed wires. Resizing could not bring whole late branches
        back, since a larger leaf driver loads the shared long-wire net above
        it, so a stage after the rounds swaps the Vt of the clock buffers above
-       the late and early leaves, which needs no routing.
-     - run ``top-route-12``, both rounds and the skew stage
+       the late and early leaves, which needs no routing. On run
+       ``top-route-13`` the rounds time the nets that they change on
+       estimated wires, repair with no incremental global route open (which
+       stopped them with GRT-0703), unroute the nets of removed and
+       reconnected cells as well, and route the unrouted nets with one global
+       route: the functional round left 33 markers and the shift round 18,
+       setup is met at sign-off in every mode, and the skew stage left no
+       port register over 44.4 ps from the mean. Open: a net that is over the
+       slew limit on its extracted wires is estimated again from its
+       placement by ``repair_design`` and left as it is (six pins at SS).
+     - runs ``top-route-12`` and ``top-route-13``, both rounds and the skew
+       stage
    * - C5
      - The README's tile picture is of run ``tile-route-2``, and the top's
        picture draws each tile as its whole box.
@@ -403,7 +413,7 @@ Findings on the landed design
        Sign-off times the tile through a view of its own and passes hold in
        func there.
      - serious
-     - Fixed in the flow, not yet shown on a final top. The data ports'
+     - Fixed in the flow, and shown on the final top of run ``top-route-13``. The data ports'
        driving cell is in ``eec_tile.drive.sdc``, which the modes and the flow
        source and the views do not: the FF view of the tile rebuilt at commit
        6fe5c17 gives ``coef_thresh[31]`` a hold constraint of 106.1 ps (rise),
@@ -413,11 +423,12 @@ Findings on the landed design
        path; sign-off's constraints are unchanged. On the extraction of run
        ``top-route-13``, before its repair rounds, flat timing reads the top's
        paths into the tiles at -6.4 ps at FF where the flow reads -10.3 ps,
-       so the flow's repair now covers them; flat timing of a final top
-       built so has not run yet.
-     - flat timing (``make flat-sta``) on run ``top-route-12``; views written
-       both ways at FF in sessions of their own; the FF view of the tile
-       rebuilt at 6fe5c17
+       so the flow's repair now covers them. On the final top of that run,
+       flat timing reads hold from the top into the tiles at +9.8 ps at FF
+       (-14.3 ps on ``top-route-12``).
+     - flat timing (``make flat-sta``) on runs ``top-route-12`` and
+       ``top-route-13``; views written both ways at FF in sessions of their
+       own; the FF view of the tile rebuilt at 6fe5c17
 
 Review of the narrowed coefficient offer
 ----------------------------------------

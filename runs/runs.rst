@@ -627,3 +627,29 @@ clocks.
      - 243 router markers (44 V6 cut shorts)
      -
      - top-route-13.rst
+   * - top-route-13 rounds and final top
+     - top
+     - 6186624
+     - functional and shift repair rounds on the extracted wires, each
+       routed; skew stage; fill, extraction and GDS (flow's view of func)
+     - +10.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 33 router markers after the functional round, 18 after the shift
+       round; 6 slew pins at SS
+     - 3,572.4 (top's own cells, 27,893)
+     - top-route-13.rst
+   * - top-route-13 M7 strip trial
+     - top
+     - 6186624
+     - global route of the same shift-stage database with M7 blocked from
+       1.2 um inside each open edge of the tiles' L to the track beside it;
+       its detailed route was stopped in its second pass (three threads)
+     - +13.7
+     - 0
+     - +14.4 (FF)
+     - 0
+     - not routed to the end
+     -
+     - top-route-13.rst

@@ -158,8 +158,8 @@ hold uncertainty at the tiles' clock pins)::
 
 The worst hold paths at FF run from ``u_dist45``'s coefficient registers into
 tiles 4 and 5, within the 19 ps that the flow adds at the tiles' pins: the
-tiles' views read them at about +8.7 ps. The repair rounds come next, and did
-not run in this session.
+tiles' views read them at about +8.7 ps. The repair rounds follow below
+(*The repair rounds and the final top*).
 
 .. image:: img/top_route13_route.png
    :width: 600
@@ -243,3 +243,105 @@ rounds, flat timing had read -14.3 ps on these paths while the flow read them
 as met. The misses inside the top (-7.5 ps, equalizer ports into the pockets'
 lane registers) and setup (-14.0 ps at SS) are what the functional round
 repairs. Shift passes flat at both corners.
+
+The repair rounds and the final top
+-----------------------------------
+
+Make ran the rest of the top from this extraction, on twelve threads, with
+the rounds' script of commit 6186624. Two starts stopped first, each with a
+cause read from its log:
+
+- With the parasitics source set and an incremental global route open
+  around the repairs (the script of commit 3e84550), the functional round
+  stopped in its first setup repair with GRT-0703 (no routed segment reaches
+  the pin position), in the global router's update of the changed nets that
+  each estimate now asked for. Setting the source again after the
+  incremental route was opened stopped the same way. Commit 54e2438 repairs
+  with no incremental route open and routes the unrouted nets with one
+  global route afterwards (561 nets in 13 s; the router skips every net with
+  wires).
+- That start stopped in its detailed route's third pass with DRT-0206 on two
+  nets with a pin that no wire reached (``net7912``, ``net11541``): nets
+  joined by a removed buffer, whose old wires reach only their old pins.
+  Commit 6186624 also unroutes the nets of removed cells and the changed
+  pins' nets of reconnected ones (5 removed, 268 reconnected: 3 more nets).
+  Its first try had stopped on two pins without an access point, so the
+  round ran with those two nets unrouted from the start, as the make rule
+  does on a second try.
+
+The functional round (``logs/5_4_hold.log``)::
+
+   hold: extracted slow setup WNS -51.8 ps, TNS -551.2 ps, hold WNS 11.6 ps, TNS 0.0 ps
+   hold: extracted fast setup WNS 134.9 ps, TNS 0.0 ps, hold WNS -10.3 ps, TNS -892.1 ps
+   hold: 10 root registers at 593.3 ps against a mean of 558.4 ps, 27 delay buffers of 16.0 ps, 2 removed
+   hold: 4 clock drivers resized in 20 trials, 82 port registers more than 40 ps from the mean of 558.4 ps at SS, the worst 48.5 ps
+   [INFO RSZ-0034] Found 76 slew violations.   (21 resized, 17 buffers in 55 nets)
+   [INFO RSZ-0046] Found 316 endpoints with hold violations.   (203 hold cells)
+   hold: func round slow setup WNS 8.3 ps, TNS 0.0 ps, hold WNS 9.6 ps, TNS 0.0 ps
+   hold: func round fast setup WNS 156.6 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+   hold: 220 new cells, 25 resized or moved, 346 nets unrouted
+   detailed route, six passes: 1790 409 377 132 92 33 markers
+
+against 170 markers after the same round of ``top-route-12``. Its extraction
+read setup +6.6 ps at SS and hold +7.7 ps at SS and -2.3 ps at FF (one
+endpoint, within the 19 ps added at the tiles' pins); 27,857 cells.
+
+The shift round (``logs/5_5_shift.log``) read its input's extraction in
+shift at setup +48.3 ps and hold -27.0 ps at SS and -37.2 ps at FF (into
+``u_tile4/scan_in[3]``), and put in 36 HB4xp67 hold cells (the log counts
+three insertions), to +12.1 ps and +8.2 ps. Its route ran twenty passes::
+
+   438 218 212 73 30 29 29 26 25 25 25 ... 18
+
+against 100 on ``top-route-12``. The skew stage swapped the Vt of 15 clock
+buffers and left no port register more than 44.4 ps from the mean at SS or
+at FF (79 more than 40 ps, the worst 42.5 ps). Fill, extraction and GDS
+then gave (``logs/6_finish.log``)::
+
+   finish: 27893 cells, 3572.4 um2, LVT 27619, RVT 2, SLVT 272 (1.0%)
+   finish: slow setup WNS 10.2 ps, TNS 0.0 ps, hold WNS 7.6 ps, TNS 0.0 ps
+   finish: fast setup WNS 158.0 ps, TNS 0.0 ps, hold WNS 6.9 ps, TNS 0.0 ps
+
+Six pins stay over the slew limit at SS in the flow's final report
+(``reports/final_electrical.txt``; the worst ``u_perf/wire2061/A``, 391 ps
+against 320 ps, all inputs of long-wire buffers but the top clock gate's SE
+pin at 366 ps). The shift round's ``repair_design`` found 42 such nets and
+reported all of them repaired with no cell changed: with the parasitics
+source at placement, a violating net is estimated again from its placement
+before it is judged, and its short estimate passes. So setting the source
+mended the timing of the nets that the rounds make, but not the slew of the
+extracted nets that they leave; the slew repair needs the nets' extracted
+load, for example by sizing their drivers from the extraction's own report.
+
+.. image:: img/top_route13_final.png
+   :width: 600
+   :alt: final routed top of run top-route-13, cells coloured by unit
+
+The final top of run ``top-route-13``, drawn from ``6_final.odb``, cells
+coloured by unit, the tiles by their L.
+
+The markers at the walls, read again, and the M7 strip trial
+------------------------------------------------------------
+
+The M6 markers of the route stage are of two kinds. Some are slivers of 5
+to 83 nm beside a wall, where a wire drops from M7 to M6 on the M7 track
+next to the wall on the notch's side: a VIA67's M6 enclosure reaches 27 nm
+each side of its track, and the first track lies 8 to 32 nm from the walls
+(``pair_parity_fail[2]``: M7 at x = 413.456 um, the wall at 413.424 um).
+The others are M6 wires that start 0.2 to 1.1 um inside a tile's body and
+meet the tile's VDD or VSS rail there. The top's M7 straps stand close to
+three of the walls (VDD from 413.828 um, 0.4 um from the wall at 413.424 um;
+VDD up to 209.172 um, 0.13 um from the wall at 209.304 um), and the global
+router's gcells are 0.57 um wide, so the wall's gcell holds only two to six
+M7 tracks on the notch's side.
+
+A trial blocked M7 from 1.2 um inside each open vertical edge of the L to
+the track beside it on the outside (24 strips, scripts outside the
+repository), and ran the global route stage again from this run's shift
+stage database: no overflow, setup +13.7 ps, hold +23.0 ps at SS and
++14.4 ps at FF after repair, 31 slew and capacitance misses, and 1.4% less M7
+capacity (against +14.3, +23.3 and +14.5 ps and 26 misses here). Its
+detailed route ran on three threads beside the repair rounds, reached 11,495
+markers after the first pass (11,515 here), and was stopped in its second
+pass so that sign-off had the memory and the cores; the trial has no
+result yet, and the flow is unchanged by it.
