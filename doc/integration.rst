@@ -58,10 +58,10 @@ clock arrival. A chip flow without that tool must replace the reference pins
 with registers of its choosing.
 
 The top's Liberty carries the block's own clock tree in its arcs. Input hold
-arcs are large and positive (``eq_data[0]`` needs 310 ps at SS and 249 ps at
-FF on the final database of run ``top-route-12`` with its shift round), and
-the clock's minimum and maximum tree paths are 460 and 586 ps at SS and 295
-and 403 ps at FF. Balance
+arcs are large and positive (``eq_data[0]`` needs 321 ps at SS and 253 ps at
+FF on the final database of run ``top-route-13``), and the clock's minimum
+and maximum tree paths are 473 and 608 ps at SS and 303 and 404 ps at FF.
+Balance
 the chip's clock to ``clk`` against these, as the port budgets in the
 interface description assume.
 
@@ -197,12 +197,12 @@ Not signed off
 --------------
 
 The tile is signed off. The top is not, and ``signoff/pending`` lists each
-miss with its figure. On the final database of run ``top-route-12`` with its
-shift repair round, setup misses by 83.2 ps at SS on 38 paths from the first
-reset register into ``u_perf``, hold misses by 1.1 ps at FF on one port path
-in func and capture, port-register skew reaches 47.9 ps against 44.4 ps, 38
-pins miss the slew limit at SS, the route leaves 116 markers, 19 DRC markers
-and one LVS short, and the ``rtl`` check finds the merged sign copies of the
-coefficient levels. Hold in shift is met. ``make views`` wrote and checked
-the views of both levels from these final databases. Treat the top's views
-as preliminary until these misses close.
+miss with its figure. On the final database of run ``top-route-13``, setup
+is met in every mode and corner and hold in shift; hold misses by 0.3 ps at
+SS in func and 0.5 ps in capture on one port path (``eq_data[696]``), which
+flat timing of both netlists reads at -7.5 ps at FF; six pins miss the slew
+limit at SS; and the route leaves 18 markers at the tiles' walls, which
+sign-off reads as 2 DRC markers beyond a stock block's and 2 LVS shorts.
+The port-register skew and the ``rtl`` check pass. ``make views`` wrote and
+checked the views of both levels from these final databases. Treat the
+top's views as preliminary until these misses close.
