@@ -181,15 +181,15 @@ power taken from their own runs of the same workload.
      - 0.049%
      - tile-route-3
    * - top, functional
-     - 202.56 mW, 15.67 mW of it in the top's own cells
-     - 1.98%
-     - 1.03%
-     - top-route-12 with its shift round
+     - 202.41 mW, 15.52 mW of it in the top's own cells
+     - 1.32%
+     - 1.02%
+     - top-route-13
    * - top, shift
-     - 41.32 mW in all
-     - 0.43%
-     - 0.51%
-     - top-route-12, without its shift round
+     - 41.30 mW in all
+     - 0.39%
+     - 0.55%
+     - top-route-13
 
 The functional mode sets the worst drop at both levels.
 

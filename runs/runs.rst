@@ -653,3 +653,17 @@ clocks.
      - not routed to the end
      -
      - top-route-13.rst
+   * - make signoff-top on top-route-13
+     - top
+     - 6186624
+     - ``SIGNOFF FAIL`` in both variants (20 passed each), failing only on
+       the stale pending rows of rtl and clocks, which pass; open: slack,
+       electrical, routing, drc, lvs, placement, macros; own checks: flat-sta
+       fails, the rest pass
+     - +7.7
+     - 0
+     - -0.5 (SS, capture)
+     - 0
+     - 18 router markers, 2 DRC markers beyond a stock block's, 2 LVS shorts
+     - 3,572.4
+     - top-route-13.rst

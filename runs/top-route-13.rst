@@ -345,3 +345,70 @@ detailed route ran on three threads beside the repair rounds, reached 11,495
 markers after the first pass (11,515 here), and was stopped in its second
 pass so that sign-off had the memory and the cores; the trial has no
 result yet, and the flow is unchanged by it.
+
+Sign-off of the final top
+-------------------------
+
+``make signoff-top SIGNOFF_FLAGS=--record SIGNOFF_TOP_CORES=6`` at commit
+6186624 ran both variants side by side. The project's own checks, started
+beside them, ran the machine out of memory, and the kernel killed the
+workload variant after its first checks; it was run again by hand with the
+same configuration, ``--record`` and eight cores (``signoff run
+signoff/eec_top.toml -j 8 --record --out build/so_top_full``), beside the
+shift variant. Both read ``signoff/pending`` as it stood at their start, with
+the rows of ``rtl`` and ``clocks`` of run ``top-route-12``. The verdicts::
+
+   SIGNOFF FAIL eec_top-func (not signed off): 20 passed; failed: rtl, clocks; open: placement, macros,
+     routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL eec_top-shift (not signed off): 20 passed; failed: rtl, clocks; open: placement, macros,
+     routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``rtl`` and ``clocks`` fail only as "nothing fails under the pending row":
+every item of both passes, and their rows are now removed. The rest:
+
+- slack: setup met in every mode and corner (+7.7 ps at SS in func); hold
+  met in shift (+6.6 ps at FF); hold -0.3 ps at SS in func and -0.5 ps in
+  capture on ``eq_data[696]`` into ``u_dist67/blk_data[220]``, one endpoint.
+- clocks: no port register over 44.4 ps from the mean at any corner.
+- electrical: 6 slew pins at SS, 4 at TT, 1 at FF (see the rounds above).
+- routing: 18 markers in 4 rule items (14 M6 shorts at the walls, 2 M6
+  spacings and 1 M6 end-of-line against the blockage, 1 M3 spacing), and 6
+  shorts to VDD or VSS at the walls near x = 102, 209 and 413 um.
+- drc: 2 markers beyond a stock block's, M6.AUX.3 at (413.35, 40.83) and
+  (413.35, 40.86) um, on 265 windows.
+- lvs: 2 shorts, VDD to ``net12331``, ``net1400`` and ``net1492``, and VSS to
+  ``net12171``, ``net1491`` and ``pair_even_flip[2]``; the rest matches.
+- placement and macros: the tool's reading of the tiles' notches, as before
+  (480,393 overlaps, all in the notches).
+- power and IR: 202.41 mW in the workload (15.52 mW in the top's own
+  cells), VDD 1.32% and VSS 1.02%; 41.30 mW in the shift run, VDD 0.39% and
+  VSS 0.55%; both within 2.08%.
+- levels, goals, crossings, exceptions, sdc, constrained, corners,
+  parasitics, grid, bench, coverage, mutants, gatesim, equiv, structure,
+  design and size pass.
+
+The project's own checks on the final netlists at commit 6186624:
+``scan-sim`` PASS from three starts (141 chains, an unload after two capture
+pulses), ``reset-sim`` PASS, ``check-targets`` PASS (top chains of 251 to
+252 flops, SLVT 1.0%, channels 9.72 to 10.00 um), ``capture-enable`` PASS
+(3,266 scan flops), and ``flat-sta`` FAIL::
+
+   mode     corner  setup WNS  setup TNS  hold WNS  hold TNS  hold top>tile  tile>top  tile>tile  in tile  in top
+   func     SS            9.6        0.0      -4.5     -11.6           20.5      12.9       none     19.9    -4.5
+   func     FF          166.9        0.0      -7.4     -36.0            9.8      -0.2       none      4.9    -7.4
+   shift    SS           85.3        0.0      19.9       0.0           50.9      57.2       none     19.9    29.5
+   shift    FF          222.5        0.0       4.9       0.0           16.9      18.8       none      4.9    10.8
+   capture  SS            9.6        0.0      -4.5     -11.3           20.5      12.9       none     19.9    -4.5
+   capture  FF          166.8        0.0      -7.5     -37.0            9.8      -0.2       none      4.9    -7.5
+
+Hold from the top into the tiles now reads +9.8 ps at FF flat (-14.3 ps on
+``top-route-12``): the tiles' views without the driving cell and the 19 ps
+at their clock pins close review row C6 on this run. The misses left are
+the port path that sign-off also reads (-7.5 ps flat at FF, -0.5 ps at
+sign-off at SS and met there at FF; the difference between the two readings
+was not traced) and one path from tile 2 into ``u_collect`` at
+-0.2 ps. ``make views`` at 6186624 wrote and checked the views of both
+levels from these final databases (the top's LEF 622.566 x 201.748 um,
+1,382 pins; clk to ``fec_data[0]`` 717.6 ps at SS). The top's
+``--release`` was not run: the top has open items, which a release does
+not allow.
