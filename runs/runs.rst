@@ -667,3 +667,16 @@ clocks.
      - 18 router markers, 2 DRC markers beyond a stock block's, 2 LVS shorts
      - 3,572.4
      - top-route-13.rst
+   * - signoff --release on top-route-13
+     - top
+     - 83fa69d
+     - ``SIGNOFF FAIL``: 23 passed (rtl, clocks and record among them);
+       failed: the seven open items (placement, macros, routing, drc, lvs,
+       slack, electrical)
+     - +7.7
+     - 0
+     - -0.5 (SS, capture)
+     - 0
+     - 18 router markers, 2 DRC markers beyond a stock block's, 2 LVS shorts
+     - 3,572.4
+     - top-route-13.rst

@@ -409,6 +409,14 @@ sign-off at SS and met there at FF; the difference between the two readings
 was not traced) and one path from tile 2 into ``u_collect`` at
 -0.2 ps. ``make views`` at 6186624 wrote and checked the views of both
 levels from these final databases (the top's LEF 622.566 x 201.748 um,
-1,382 pins; clk to ``fec_data[0]`` 717.6 ps at SS). The top's
-``--release`` was not run: the top has open items, which a release does
-not allow.
+1,382 pins; clk to ``fec_data[0]`` 717.6 ps at SS).
+
+``signoff run signoff/eec_top.toml -j 10 --release`` at commit 83fa69d, on
+the same database with the pending list as now::
+
+   SIGNOFF FAIL eec_top-func (not signed off): 23 passed; failed: placement, macros, routing, drc, lvs,
+     slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+``rtl`` and ``clocks`` pass there, and ``record`` finds every figure within
+2% of ``runs/signoff.csv``. The seven failures are the open items, which a
+release does not allow.
