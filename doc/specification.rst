@@ -212,12 +212,15 @@ Votes.
   p = 8..21, from the tentative decisions::
 
       Vc  = sum of sgn(e[p]) * sgn(e[p-1])
-      Vtj = sum of sgn(e[p]) over the p with d[p] = j or d[p] = j+1
+      Vtj = sum of sgn(e[p] - (Tj - Tj0)) over the p with d[p] = j or d[p] = j+1
 
-  Each lies in -14..14. Vc is positive while the residual noise is still
-  positively correlated, that is, while c is below the noise's own
-  correlation, and Vtj is positive while the two clusters around Tj sit above
-  their levels.
+  where Tj is the block's own threshold and Tj0 its reset value (-32, 0 and
+  32). Each vote lies in -14..14. Vc is positive while the residual noise is
+  still positively correlated, that is, while c is below the noise's own
+  correlation. Vtj is positive while the errors of the samples decided on
+  either side of Tj lie mostly above Tj - Tj0, so each threshold settles
+  between its two clusters and follows them as they move (offset, gain or
+  drift).
 
 Adaptation
 ----------
@@ -235,7 +238,9 @@ Epoch steps.
       Atj = clip16(Atj + step_t * sgn(sum of Vtj))   unless freeze_t
 
   clip16 clips to -32768..32767. The steps are in units of 1/256 of C or T, so
-  the largest step (0xFF) moves C or T by just under one.
+  the largest step (0xFF) moves C or T by just under one. Each accumulator
+  steps at the twelfth ``clk`` edge after the edge that samples the epoch's
+  sixteenth word.
 
 Coefficient sets.
   After the step of epoch m the top takes C, T and C * C from the accumulators

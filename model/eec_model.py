@@ -219,7 +219,8 @@ def tile_block(y, cset):
 
     # Votes from the tentative decisions
     Vc = sum(sgn(e[p]) * sgn(e[p - 1]) for p in range(8, 22))
-    Vt = [sum(sgn(e[p]) for p in range(8, 22) if d[p] in (j, j + 1)) for j in range(3)]
+    offsets = [cset.T[j] - RESET_T[j] for j in range(3)]
+    Vt = [sum(sgn(e[p] - offsets[j]) for p in range(8, 22) if d[p] in (j, j + 1)) for j in range(3)]
 
     return BlockResult(
         decisions=decisions,

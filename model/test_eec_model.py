@@ -463,6 +463,35 @@ def test_counters():
     assert top.counters() == (0, 0, 0, 0)
 
 
+def test_threshold_votes_follow_offset():
+    # Every error +2: the votes push each threshold up while it sits below its reset value plus 2
+    symbols = [0, 1, 2, 3] * 5 + [0, 1]
+    y = [model.L(d) + 2 for d in symbols]
+    for moved, expected in ((0, 1), (2, 0), (3, -1)):
+        cset = model.derive_set(0, *(t + moved for t in RESET_T))
+        result = model.tile_block(y, cset)
+        assert result.tentative[8:] == symbols[8:]
+        counts = [sum(1 for d in symbols[8:] if d in (j, j + 1)) for j in range(3)]
+        assert list(result.votes[1:]) == [expected * count for count in counts], (moved, result.votes)
+
+
+def test_thresholds_track_offset():
+    # Noiseless samples off their levels: each threshold settles at the midpoint of its clusters
+    for offset in (2, -2):
+        link = model.NoisyLink(11, 0.0, 0.0)
+        top = model.EecTop()
+        top.write_ctrl(True, False, 0x10, 0x10)
+        wrong = 0
+        for _ in range(2000):
+            symbols = link.symbols()
+            word = top.accept([model.L(d) + offset for d in symbols])
+            wrong += sum(f != model.gray(d) for f, d in zip(word.fec, symbols))
+        assert wrong == 0, (offset, wrong)
+        T = top.read_coef_t()
+        midpoints = [(model.L(j) + model.L(j + 1)) // 2 + offset for j in range(3)]
+        assert all(abs(t - m) <= 1 for t, m in zip(T, midpoints)), (offset, T)
+
+
 def test_golden_files_current():
     committed = os.path.join(gen_golden.REPOSITORY, "tests", "cases")
     with tempfile.TemporaryDirectory() as directory:

@@ -2,9 +2,11 @@
 
 module eec_error (
   input  logic             coef_clk,
+  input  logic             vote_coef_clk,
   input  logic             stage6_clk,
   input  logic             stage7_clk,
   input  logic [31:0]      coef_level,
+  input  logic [23:0]      coef_slice,
   input  logic [21:6][1:0] decision,
   input  logic [21:7][7:0] white,
   output logic [21:8][8:0] error,
@@ -14,6 +16,7 @@ module eec_error (
 );
 
   logic [3:0][7:0]  scaled_level;
+  logic [2:0][8:0]  threshold_offset;
   logic [21:7][8:0] error_next;
   logic [13:0]      low_bit;
   logic             parity_next;
@@ -67,6 +70,14 @@ module eec_error (
     scaled_level <= coef_level;
   end
 
+  // Hold each threshold's offset from its reset value, Tj - Tj0
+  // The votes use it one stage after the error, so it loads one edge after the levels.
+  always_ff @(posedge vote_coef_clk) begin
+    threshold_offset[0] <= 9'($signed(coef_slice[7:0]) + 9'sd32);
+    threshold_offset[1] <= 9'($signed(coef_slice[15:8]));
+    threshold_offset[2] <= 9'($signed(coef_slice[23:16]) - 9'sd32);
+  end
+
   // Remove the decided level and the postcursor, and split the errors by sign
   // e fits in 9 bits because cL stays within -48..48 for any C.
   for (genvar p = 7; p <= 21; p++) begin : g_error
@@ -95,9 +106,12 @@ module eec_error (
     assign same_sign[p-8] = (error_positive[p] & error_positive[p-1]) | (error_negative[p] & error_negative[p-1]);
     assign opposite_sign[p-8] = (error_positive[p] & error_negative[p-1]) | (error_negative[p] & error_positive[p-1]);
 
+    // Compare the error with each threshold's offset
     for (genvar j = 0; j < 3; j++) begin : g_class
-      assign class_positive[j][p-8] = error_positive[p] & (decision_out[p] == 2'(j) || decision_out[p] == 2'(j + 1));
-      assign class_negative[j][p-8] = error_negative[p] & (decision_out[p] == 2'(j) || decision_out[p] == 2'(j + 1));
+      assign class_positive[j][p-8] = ($signed(error[p]) > $signed(threshold_offset[j]))
+                                      & (decision_out[p] == 2'(j) || decision_out[p] == 2'(j + 1));
+      assign class_negative[j][p-8] = ($signed(error[p]) < $signed(threshold_offset[j]))
+                                      & (decision_out[p] == 2'(j) || decision_out[p] == 2'(j + 1));
     end
   end
 

@@ -155,9 +155,11 @@ module eec_tile #(
 
   eec_error u_error (
     .coef_clk        (clk_error),
+    .vote_coef_clk   (clk_match),
     .stage6_clk      (stage_clk[6]),
     .stage7_clk      (stage_clk[7]),
     .coef_level      (coef_level),
+    .coef_slice      (coef_slice),
     .decision        (tentative),
     .white           (late_white),
     .error           (error),

@@ -1015,6 +1015,110 @@ module eec_tb;
       fail("bench: the clips of C and of the thresholds were not all reached");
 
     test_schedule();
+    test_tracking(2);
+    test_tracking(-2);
+    test_channel();
+  endtask
+
+  // Send words whose symbols are kept, at full rate, and count the decisions that differ from them
+  task automatic send_known(int words, int judge_from, output int wrong, output int plain_wrong, output int judged);
+    logic [223:0] sent [$];
+    logic [223:0] truth_gray;
+    logic [783:0] word;
+    int y;
+    int plain;
+    wrong = 0;
+    plain_wrong = 0;
+    judged = 0;
+    for (int i = 0; i < words; i++) begin
+      word = builder.noisy_word();
+      for (int q = 0; q < WORD_SAMPLES; q++) begin
+        truth_gray[2 * q +: 2] = gray(builder.truth[q]);
+        y = sample_of(word, q);
+        plain = int'(y >= -32) + int'(y >= 0) + int'(y >= 32);
+        if (i >= judge_from && plain != builder.truth[q])
+          plain_wrong++;
+      end
+      replay_words.push_back(word);
+      sent.push_back(truth_gray);
+    end
+
+    recorded_outputs.delete();
+    recording_outputs = 1;
+    traffic(words, builder.noise_sigma);
+    drain();
+    recording_outputs = 0;
+    if (recorded_outputs.size() != words)
+      fail($sformatf("%0d words delivered of %0d sent", recorded_outputs.size(), words));
+    for (int i = judge_from; i < words && i < recorded_outputs.size(); i++)
+      for (int q = 0; q < WORD_SAMPLES; q++) begin
+        judged++;
+        if (recorded_outputs[i][2 * q +: 2] !== sent[i][2 * q +: 2])
+          wrong++;
+      end
+  endtask
+
+  // Read T from COEF_T
+  task automatic read_thresholds(output int t [3]);
+    logic [31:0] value;
+    apb_read(ADDR_COEF_T, value);
+    for (int j = 0; j < 3; j++)
+      t[j] = int'($signed(value[8 * j +: 8]));
+  endtask
+
+  // Noiseless samples offset from their levels: each threshold must follow its two clusters
+  task automatic test_tracking(int offset);
+    int t [3];
+    int wrong;
+    int plain_wrong;
+    int judged;
+    int low;
+    int high;
+    progress($sformatf("threshold tracking, samples at their levels %0d, C frozen, 8000 words at full rate", offset));
+    reset_both();
+    apb_write(ADDR_CTRL, 32'h0010_1001);
+    builder.noise_sigma = 0.0;
+    builder.noise_ar = 0.0;
+    builder.noise_offset = offset;
+    send_known(8000, 0, wrong, plain_wrong, judged);
+    builder.noise_offset = 0;
+    builder.noise_ar = 0.4;
+    read_thresholds(t);
+    progress($sformatf("T of %0d, %0d and %0d, %0d of %0d decisions wrong", t[0], t[1], t[2], wrong, judged));
+    if (wrong != 0)
+      fail($sformatf("%0d decisions differ from the symbols sent at an offset of %0d without noise", wrong, offset));
+
+    // Check each threshold lies between its clusters, at their midpoint within 2
+    for (int j = 0; j < 3; j++) begin
+      low = level(j) + offset;
+      high = level(j + 1) + offset;
+      if (t[j] <= low || t[j] >= high)
+        fail($sformatf("T%0d is %0d, outside its clusters at %0d and %0d", j, t[j], low, high));
+      else if (t[j] < (low + high) / 2 - 2 || t[j] > (low + high) / 2 + 2)
+        fail($sformatf("T%0d is %0d, more than 2 from the midpoint %0d of its clusters", j, t[j], (low + high) / 2));
+    end
+  endtask
+
+  // Correlated noise at the reset settings: the adapted slicer must do no worse than a plain one
+  task automatic test_channel();
+    int t [3];
+    int wrong;
+    int plain_wrong;
+    int judged;
+    progress("correlated noise of sigma 6 with every setting at reset, 12000 words at full rate");
+    reset_both();
+    builder.noise_sigma = 6.0;
+    builder.noise_ar = 0.0;
+    builder.noise_ma = 0.6;
+    send_known(12000, 6000, wrong, plain_wrong, judged);
+    builder.noise_ma = 0.0;
+    builder.noise_ar = 0.4;
+    read_thresholds(t);
+    read_coefficients();
+    progress($sformatf("T of %0d, %0d and %0d; over the last 6000 words %0d of %0d decisions wrong, %0d by a plain slicer",
+                       t[0], t[1], t[2], wrong, judged, plain_wrong));
+    if (judged == 0 || wrong > plain_wrong)
+      fail($sformatf("%0d decisions wrong against %0d for a plain slicer at -32, 0 and 32", wrong, plain_wrong));
   endtask
 
   // Sweep an event with its error and tail chosen so that its metric is exactly the target

@@ -195,7 +195,7 @@ package eec_tb_pkg;
         vote[0] += sgn(e[p]) * sgn(e[p - 1]);
         for (int j = 0; j < 3; j++)
           if (d_tent[p] == j || d_tent[p] == j + 1)
-            vote[j + 1] += sgn(e[p]);
+            vote[j + 1] += sgn(e[p] - (set.t[j] - RESET_T[j]));
       end
     endfunction
 
@@ -670,6 +670,8 @@ package eec_tb_pkg;
     real noise_sigma = 0.0;
     real noise_ar = 0.4;
     real noise_state = 0.0;
+    real noise_ma = 0.0;
+    real noise_draw = 0.0;
     int noise_offset = 0;
     bit noise_alternate = 0;
     int y_prev;
@@ -739,7 +741,9 @@ package eec_tb_pkg;
       int y;
       make_truth();
       for (int i = 0; i < WORD_SAMPLES; i++) begin
-        noise_state = noise_ar * noise_state + noise_sigma * gauss();
+        noise_state = noise_ar * noise_state + noise_ma * noise_draw;
+        noise_draw = noise_sigma * gauss();
+        noise_state += noise_draw;
         y = int'($floor(real'(level(truth[i]) + (noise_alternate && i % 2 ? -noise_offset : noise_offset))
                         + noise_state + 0.5));
         word[7 * i +: 7] = 7'(y > 63 ? 63 : y < -64 ? -64 : y);
