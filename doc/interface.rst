@@ -239,13 +239,15 @@ A block sampled with ``blk_valid`` high at edge n gives ``dec_valid`` high after
 edge n+14 (tile latency 14) and ``stat_vote_valid`` high after edge n+7 (vote
 latency 7). ``coef_c`` and ``coef_slice`` must hold the new set from the edge
 that samples ``coef_load`` high until 10 edges later, and ``coef_thresh``,
-``coef_level`` and ``coef_energy`` from two edges after that edge, since the
-DFE's copy is the first to take them. The top changes them only at epoch starts, which are at
-least 16 cycles apart. The tile keeps its coefficient copies through a reset
-without clearing them, so the first block after a reset must carry
-``coef_load``, which it does because word 0 starts an epoch. The tile sizes its
-arithmetic for sets that the top derives: cL(k) within -48..48 and Qfull and
-Qtrunc at most 448. While the tile's ``rst_n`` is low, ``dec_valid`` and
+``coef_level`` and ``coef_energy`` from two edges after that edge until 10 edges
+after it, since the DFE's copy is the first to take them. The top changes them
+only at epoch starts, which are at least 16 cycles apart unless a reset comes
+between them, and after the tile's ``rst_n`` a block with ``coef_load`` may
+follow the last load at any distance. The tile keeps its coefficient copies
+through a reset without clearing them, so the first block after a reset must
+carry ``coef_load``, which it does because word 0 starts an epoch. The tile
+sizes its arithmetic for sets that the top derives: cL(k) within -48..48 and
+Qfull and Qtrunc at most 448. While the tile's ``rst_n`` is low, ``dec_valid`` and
 ``stat_vote_valid`` are low after the next edge and every block in the tile is
 dropped.
 
@@ -327,13 +329,15 @@ as they stood at one ``clk`` edge.
 Access timing.
   An access to ``ID`` or ``STATUS`` completes in its first access-phase cycle with
   no wait state. An access to a ``clk``-domain register is carried across by a
-  request and an acknowledge. It completes with wait states, within 12 ``pclk``
-  cycles. A write is applied in the ``clk`` domain before ``pready`` rises, and a
-  read returns a value taken in the ``clk`` domain after the access phase began.
+  request and an acknowledge. It completes with wait states, at most 12
+  ``pclk`` cycles after its access phase begins. A write is applied in the
+  ``clk`` domain before ``pready`` rises, and a read returns a value taken in
+  the ``clk`` domain after the access phase began.
 
 Errors.
-  ``pslverr`` is high with ``pready`` for an address above 0x024, for a write to
-  a read-only register, and for any access to a ``clk``-domain register while
+  ``pslverr`` is high with ``pready`` for an address above 0x027 (bits 1:0 are
+  ignored, so 0x025 to 0x027 address ``STATUS``), for a write to a read-only
+  register, and for any access to a ``clk``-domain register while
   ``STATUS.core_reset`` is 1. Such an access completes with no wait state,
   changes nothing and reads zero.
 
@@ -365,7 +369,10 @@ Resets
      - keeps its state, and ``STATUS.core_reset`` is 1 until the crossing is
        released
      - a ``clk``-domain access in flight is dropped and completes with
-       ``pslverr``; no write or read completes with stale data afterwards
+       ``pslverr``, unless the ``clk`` domain acknowledged it no later than
+       the edge that samples ``rst_n`` low, in which case it may complete normally, a
+       read with the value from before the reset; no write or read completes
+       with stale data afterwards
    * - ``presetn``
      - keeps its state, and traffic, adaptation and counters run on
      - APB state reset, ``pready`` high and ``pslverr`` low at the next
@@ -381,24 +388,32 @@ acknowledge bits have passed their synchronizers. A reset of any width, a single
 cycle included, therefore has its full effect, and no write or read before it can
 be replayed after it. The first access in the first ``pclk`` cycle after
 ``presetn`` rises is served normally. If it addresses a ``clk``-domain register,
-it waits for the crossing's release, still within 12 ``pclk`` cycles, since
-``presetn`` alone does not set ``core_reset``. An access that starts before the crossing
-is released after ``rst_n`` completes with ``pslverr`` as stated above, and you
-can poll ``STATUS`` to wait for the release. It takes at most 14 ``pclk``
-cycles after ``rst_n`` rises, whatever the width of the reset, because a short
-reset must first cross to the APB domain and back before the release can start.
+it waits for the crossing's release and still meets the access timing above,
+since ``presetn`` alone does not set ``core_reset``. An access that starts
+before the crossing is released after ``rst_n`` completes with ``pslverr`` as
+stated above, and you can poll ``STATUS`` to wait for the release.
+``STATUS.core_reset`` reads 1 at most 4 ``pclk`` cycles after the ``clk`` edge
+that samples ``rst_n`` low, since the request crosses a synchronizer, so start a
+poll no earlier. The release takes at most 14 ``pclk`` cycles after ``rst_n``
+rises, whatever the width of the reset, because a short reset must first cross
+to the APB domain and back before the release can start.
 
 The two resets may overlap, in either order. The ``clk`` domain keeps its
 request until the APB domain has acknowledged it out of ``presetn``, and raises
 it again if ``presetn`` clears that acknowledge before the ``clk`` end of the
-crossing is released. A ``rst_n`` that is asserted during ``presetn``, or
+crossing is released. A ``rst_n`` that is asserted during ``presetn`` (sampled
+low by a ``clk`` edge no later than the last ``pclk`` edge that samples
+``presetn`` low, whereas a later ``rst_n`` acts as one asserted after
+``presetn``), or
 before it while the ``clk`` end is still held, therefore has its full effect
-once ``presetn`` rises. ``STATUS.core_reset`` then reads 1 from the first
-``pclk`` cycle after ``presetn`` if ``rst_n`` was asserted at least two cycles
-before ``presetn`` rose and ``presetn`` lasted three cycles or more, and from
-the third cycle at the latest otherwise. An access to a ``clk``-domain register
-that starts earlier waits and completes with ``pslverr``. The crossing is
-released at most 14 ``pclk`` cycles after the later of the two resets rises.
+once ``presetn`` rises. ``STATUS.core_reset`` then reads 1 in an access whose
+setup phase is sampled by the first ``pclk`` edge that samples ``presetn`` high,
+if the ``clk`` edge that samples ``rst_n`` low came at least four ``pclk``
+cycles before that edge and ``presetn`` lasted three cycles or more, and in one
+sampled two edges later at the latest otherwise. An access to a
+``clk``-domain register that starts earlier waits and completes with
+``pslverr``. The crossing is released at most 14 ``pclk`` cycles after the
+later of the two resets rises.
 The APB domain learns of the release of the ``clk`` end only through a
 synchronizer, so ``STATUS.core_reset`` falls a few cycles after it, and a
 ``presetn`` asserted in those cycles acts as ``presetn`` alone.
