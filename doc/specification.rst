@@ -329,9 +329,9 @@ and stays under 2,000 bits.
 Sizes and floorplan
 -------------------
 
-The synthesis of the frozen RTL sets the sizes below. Four patterns
+The synthesis of the current RTL sets the sizes below. Four patterns
 (``NUM_PATTERNS`` = 4) come nearest the planned 27,000 cells a tile, although
-every allowed setting lies above it, so the tile's estimate is now 45,000 cells.
+every allowed setting lies above it, so the tile's estimate is now 46,000 cells.
 The top's row comes from the synthesis of run top-route-12, after the
 coefficient offer was narrowed (see Lane budget). The figures come from the
 synthesis runs recorded in the run log, and the floorplan scripts derive the outline and the die from them at every build.
@@ -344,25 +344,28 @@ synthesis runs recorded in the run log, and the floorplan scripts derive the out
      - flops
      - cell area
    * - tile, ``eec_tile``
-     - 45,116
-     - 4,156
-     - 5,509 um2
+     - 46,228
+     - 4,182
+     - 5,621 um2
    * - top's own logic
      - 15,830
      - 3,280
      - 2,144 um2
    * - whole block, eight tiles and the top
-     - 376,758
-     - 36,528
-     - 46,216 um2
+     - 385,654
+     - 36,736
+     - 47,114 um2
 
-The tile's outline is sized from its cell area after the scan swap
-(5,812 um2), with 4% added for the clock tree, hold buffers and repair, which
-added 3.8% in the first routed tile. At 58% of the L this needs 10,422 um2.
-The notch takes one sixth of the bounding box (one third of its width and half
-of its height), so the box is 12,506 um2, or 145.8 x 85.9 um at 1.7:1 once
-snapped to the row and site grid. The notch is 48.6 x 42.9 um at the
-south-east corner in the master orientation, and the L covers 10,432 um2.
+The tile's outline is sized from its cell area after the scan swap, with 4%
+added for the clock tree, hold buffers and repair, which added 3.8% in the
+first routed tile, at 58% of the L. The notch takes one sixth of the bounding
+box (one third of its width and half of its height), and the box is snapped to
+the row and site grid at 1.7:1. The box is capped at 12,520 um2, the outline
+of the frozen RTL, around which the top's floorplan is built. The current
+tile's 5,926 um2 after the scan swap would need a box of 12,752 um2, so the
+cap holds it at 145.8 x 85.86 um and the L's planned utilization rises to
+59.1%. The notch is 48.6 x 42.9 um at the south-east corner in the master
+orientation, and the L covers 10,432 um2.
 
 The die holds two rows of four tiles. Channels between tiles and between the
 rows are 10 um at most, the side margins 5 um, the south margin 10 um and the

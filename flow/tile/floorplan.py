@@ -20,6 +20,8 @@ ASPECT = 1.7
 TARGET_UTILIZATION = 0.58
 # Growth after the scan swap: the tree, hold buffers and repair added 3.8% in run tile-route-1
 LATER_CELLS = 0.04
+# Largest box: the outline of the RTL freeze, around which the top's floorplan is built
+MAX_BOX_AREA = 12520.0
 NOTCH_WIDTH_SHARE = 1 / 3
 NOTCH_HEIGHT_SHARE = 1 / 2
 CORE_MARGIN_ROWS = 2
@@ -59,6 +61,12 @@ height_step = 2 * row_height
 width_step = 3 * site_width
 snapped_height = round(height / height_step) * height_step
 snapped_width = round(width / width_step) * width_step
+
+# Cap the box at the outline, snapping its width down
+capped = snapped_width * snapped_height > MAX_BOX_AREA
+if capped:
+    snapped_height = round(math.sqrt(MAX_BOX_AREA / ASPECT) / height_step) * height_step
+    snapped_width = math.floor(MAX_BOX_AREA / snapped_height / width_step) * width_step
 notch_width = snapped_width * NOTCH_WIDTH_SHARE
 notch_height = snapped_height * NOTCH_HEIGHT_SHARE
 snapped_l_area = snapped_width * snapped_height - notch_width * notch_height
@@ -70,7 +78,7 @@ derivation = [
     f"L area at {TARGET_UTILIZATION:.0%}                 {l_area:9.1f} um2",
     f"box area, L over 5/6            {box_area:9.1f} um2",
     f"box at {ASPECT}:1                   {width:7.2f} x {height:6.2f} um",
-    f"box snapped                     {snapped_width:7.3f} x {snapped_height:6.3f} um",
+    f"box snapped{', capped' if capped else '        '}             {snapped_width:7.3f} x {snapped_height:6.3f} um",
     f"notch at the south-east corner  {notch_width:7.3f} x {notch_height:6.3f} um",
     f"L area snapped                  {snapped_l_area:9.1f} um2",
     f"planned utilization of the L    {planned_area / snapped_l_area:9.1%}",
