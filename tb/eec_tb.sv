@@ -262,7 +262,7 @@ module eec_tb;
       entry.counts = '{8, result.flips, result.parity_fails, result.even_flips};
       if (directed) begin
         builder.check_directed(model.tile[directed_tile[0]], directed_kind[0], directed_tile[0], model.set_for(entry.index));
-        if (directed_kind[0] == EV_VOTES)
+        if (directed_kind[0] == EV_VOTES || directed_kind[0] == EV_ZERO_GAP)
           for (int k = 0; k < TILES; k++)
             if (model.tile[k].vote[0] != 0)
               fail($sformatf("bench: tile %0d of word %0d has a correlation vote of %0d", k, entry.index,
@@ -1199,12 +1199,12 @@ module eec_tb;
     set_coefficients(64, 24'h22_02E2);
     send_first_decisions();
 
-    progress("correlation votes that cancel in every block over two epochs, with C adapting");
+    progress("correlation votes that cancel in every block over two epochs, with C adapting in steps of 0xFF");
     while (model.word_index % EPOCH_WORDS != 0)
       send_directed(EV_CLEAN, 0);
     wait_cycles(40);
     apb_read(ADDR_COEF_C, start_value);
-    apb_write(ADDR_CTRL, 32'h0010_1002);
+    apb_write(ADDR_CTRL, 32'h0010_FF02);
     for (int epoch = 0; epoch < 2; epoch++)
       for (int i = 0; i < EPOCH_WORDS; i++)
         send_directed(EV_VOTES, 0, 2 * i + epoch);
@@ -1216,6 +1216,20 @@ module eec_tb;
                      start_value[7:0], end_value[7:0]));
     else
       progress($sformatf("COEF_C holds 0x%02h after two epochs of cancelling votes", end_value[7:0]));
+
+    progress("equal errors around a zero error at every position of every tile over two epochs, C in steps of 0xFF");
+    apb_write(ADDR_CTRL, 32'h0010_FF02);
+    for (int epoch = 0; epoch < 2; epoch++)
+      for (int i = 0; i < EPOCH_WORDS; i++)
+        send_directed(EV_ZERO_GAP, 0, 16 * epoch + i);
+    drain();
+    apb_write(ADDR_CTRL, 32'h0010_1003);
+    apb_read(ADDR_COEF_C, start_value);
+    if (start_value !== end_value)
+      fail($sformatf("COEF_C moved from 0x%02h to 0x%02h, although no block has a correlation vote",
+                     end_value[7:0], start_value[7:0]));
+    else
+      progress($sformatf("COEF_C holds 0x%02h after two epochs without correlation votes", start_value[7:0]));
 
     // Levels 2 and 3 fall below T1 here, so every other symbol is 0 or 1
     progress("odd event above the even winner at its start, at every start in every tile, with T1 raised to 64");

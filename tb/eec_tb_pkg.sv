@@ -660,6 +660,7 @@ package eec_tb_pkg;
   localparam int EV_PUSH = 10;
   localparam int EV_ODD_LOSES = 11;
   localparam int EV_VOTES = 12;
+  localparam int EV_ZERO_GAP = 13;
 
   // Words of random symbols with noise, or with constructed decisions and errors
   class word_builder;
@@ -997,6 +998,18 @@ package eec_tb_pkg;
           end
           counts = '{8, 0, 0, 0};
           label = $sformatf("correlation votes that cancel in every block, pairs of %0d, word %0d, C=%0d", same, arg >> 1, c);
+        end
+        EV_ZERO_GAP: begin
+          // Equal errors on both sides of a zero error, which gives no correlation vote
+          same = 6;
+          for (int t = 0; t < TILES; t++) begin
+            pair = 10 + (arg + t) % 11;
+            error_value[14 * t + pair - 9] = same;
+            error_value[14 * t + pair - 8] = 0;
+            error_value[14 * t + pair - 7] = same;
+          end
+          counts = '{8, 0, 0, 0};
+          label = $sformatf("errors of %0d around a zero error in every block, word %0d, C=%0d", same, arg, c);
         end
         default: begin
           counts = '{8, 0, 0, 0};
