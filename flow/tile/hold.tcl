@@ -20,6 +20,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_thread_count 6
 set_dont_use $layout_dont_use
 
+# Estimate the nets that the round changes from their placement, and keep the extraction for the rest
+# With no parasitics source set, the resizer times the nets that it makes or changes on their pins alone.
+est::set_parasitics_src placement
+
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts [format "hold: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
@@ -29,20 +33,27 @@ proc report_slack {label} {
 }
 report_slack "extracted"
 
-# Repair hold with a margin for flat timing at the top
+# Repair setup, then hold with a margin for flat timing at the top
 # The guides' estimate of the first round read hold about 5 ps better than extraction, so this round repairs
-# on the extracted wires, which leave only the new buffers' own nets estimated.
+# on the extracted wires, which leave only the changed cells' own nets estimated. Setup is repaired here too:
+# run tile-route-4 read +15.2 ps on the routed guides and -8.2 ps on extraction, on a select path whose launch
+# clock came 70 ps after its capture clock. The repair keeps every connection, so no routed net loses a pin
+# that its wires reach.
 remove_fillers
-set locations [dict create]
+set before [dict create]
 foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 6 -max_buffer_percent 1
+report_slack "repaired"
 
-# Legalize only the new buffers
+# Legalize only the new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $locations [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -55,11 +66,41 @@ check_placement -verbose
 global_connect
 set moved 0
 foreach inst $locked {
-  if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+  if {[lindex [dict get $before [$inst getName]] 0] ne [$inst getLocation]} {
     incr moved
   }
 }
 puts "hold: [llength [$block getInsts]] cells, $moved routed cells moved"
+
+# Unroute every net of a new or resized cell
+set touched [dict create]
+set new_cells 0
+set resized_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr new_cells
+  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    incr resized_cells
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set unrouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unrouted
+  }
+}
+puts "hold: $new_cells new cells, $resized_cells resized or moved, $unrouted nets unrouted"
 
 # Route the new nets
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $::env(TILE_LAYER_ADJUSTMENT)
