@@ -39,6 +39,73 @@ foreach inst [$block getInsts] {
 }
 puts "global_route: $blockages M6 blockages over the tiles"
 
+# Block M7 in a strip along each vertical edge of every tile's L
+# Wires that drop from M7 to M6 at a wall shorted to the tile's rails: the wall's gcell holds both body and notch,
+# so the guides let the drop land over the body, and a drop on the track just outside lands within M6 spacing of
+# the L. The strip runs from 1.2 um inside the edge to the first M7 track outside it.
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_grid [$block findTrackGrid $m7]
+set m7_tracks [$m7_grid getGridX]
+set strip_depth [expr {round(1.2 * [$block getDbUnitsPerMicron])}]
+set strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set box [$inst getBBox]
+  set parts {}
+  foreach shape [$master getObstructions] {
+    if {[[$shape getTechLayer] getName] ne "OVERLAP"} continue
+    set x1 [$shape xMin]
+    set x2 [$shape xMax]
+    if {[$inst getOrient] eq "MY"} {
+      set x1 [expr {[$master getWidth] - [$shape xMax]}]
+      set x2 [expr {[$master getWidth] - [$shape xMin]}]
+    }
+    lappend parts [list [expr {[$box xMin] + $x1}] [expr {[$box yMin] + [$shape yMin]}] \
+      [expr {[$box xMin] + $x2}] [expr {[$box yMin] + [$shape yMax]}]]
+  }
+  if {[llength $parts] != 2} {
+    error "global_route: [$inst getName] has [llength $parts] OVERLAP shapes, expected the two parts of an L"
+  }
+
+  # Take the full-height part as the body and the other as the arm over the notch
+  lassign $parts body arm
+  if {[lindex $arm 3] - [lindex $arm 1] > [lindex $body 3] - [lindex $body 1]} {
+    lassign $parts arm body
+  }
+  lassign $body body_x1 body_y1 body_x2 body_y2
+  lassign $arm arm_x1 arm_y1 arm_x2 arm_y2
+
+  # List each edge as x, bottom, top and the direction into the L
+  if {$arm_x1 == $body_x2} {
+    set edges [list [list $body_x1 $body_y1 $body_y2 1] [list $body_x2 $body_y1 $arm_y1 -1] \
+      [list $arm_x2 $arm_y1 $arm_y2 -1]]
+  } elseif {$arm_x2 == $body_x1} {
+    set edges [list [list $body_x2 $body_y1 $body_y2 -1] [list $body_x1 $body_y1 $arm_y1 1] \
+      [list $arm_x1 $arm_y1 $arm_y2 1]]
+  } else {
+    error "global_route: [$inst getName] has an arm that does not meet its body"
+  }
+  foreach edge $edges {
+    lassign $edge x y1 y2 inward
+    set outside ""
+    foreach track $m7_tracks {
+      if {$inward > 0 && $track < $x} {
+        set outside $track
+      } elseif {$inward < 0 && $track > $x && $outside eq ""} {
+        set outside $track
+      }
+    }
+    if {$outside eq ""} {
+      error "global_route: no M7 track outside the edge at x = $x of [$inst getName]"
+    }
+    set inner [expr {$x + $inward * $strip_depth}]
+    odb::dbObstruction_create $block $m7 [expr {min($inner, $outside)}] $y1 [expr {max($inner, $outside)}] $y2
+    incr strips
+  }
+}
+puts "global_route: $strips M7 strips along the tiles' edges"
+
 # Route with the platform's capacity reduction
 # Congestion is judged from the report, so the router is allowed to finish with overflow and the stage stops after it.
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_LAYER_ADJUSTMENT)

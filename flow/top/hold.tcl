@@ -387,6 +387,75 @@ if {$mode eq "func"} {
 # Run in both rounds: sign-off of top-route-12 without its shift round read 16 pins over the slew limit (the
 # worst 541 ps against 320, on u_adapt's vote registers and the long-wire buffers before them), on nets that
 # the functional round laid again. The shift round reads them on the extraction after that round.
+
+# Size up the drivers of the nets whose extracted slew misses
+# repair_design estimates a violating net again from its placement before it mends it, and in the shift round of
+# run top-route-13 it passed 42 nets unchanged, of which sign-off read six over the limit. Each driver of such a
+# net is sized here, on the extraction, to the smallest cell of its kind with 1.2 times the slew's ratio to the
+# limit more drive, or to the largest. Clock tree cells are left to the tree stages.
+proc cell_drive {name} {
+  if {![regexp {x(p?)(\d+)(?:p(\d+))?f?_ASAP7} $name -> fraction whole decimals]} {
+    return 0
+  }
+  if {$fraction ne ""} {
+    return "0.$whole"
+  }
+  return [expr {$decimals eq "" ? $whole : "$whole.$decimals"}]
+}
+set slew_report $reports/hold_${mode}_slew.txt
+report_check_types -max_slew -violators -digits 3 > $slew_report
+set channel [open $slew_report]
+set slew_lines [split [read $channel] "\n"]
+close $channel
+set ratios [dict create]
+foreach line $slew_lines {
+  if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin_name limit slew slack]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] != 1 || [get_property $pin is_clock]} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [get_full_name [get_cells -of_objects $driver]]
+    set ratio [expr {$slew / $limit}]
+    if {![dict exists $ratios $inst] || [dict get $ratios $inst] < $ratio} {
+      dict set ratios $inst $ratio
+    }
+  }
+}
+set sized 0
+dict for {inst ratio} $ratios {
+  set master [get_property [get_cells $inst] ref_name]
+  if {![regexp {^(.+?)x(?:p?\d+)(?:p\d+)?f?(_ASAP7_75t_[A-Z]+)$} $master -> base suffix]} {
+    continue
+  }
+  set target [expr {[cell_drive $master] * 1.2 * $ratio}]
+  set choice ""
+  set largest ""
+  foreach cell [lsort -unique [lmap candidate [get_lib_cells -quiet */${base}x*${suffix}] {get_name $candidate}]] {
+    if {[get_property [lindex [get_lib_cells */$cell] 0] dont_use]} {
+      continue
+    }
+    set drive [cell_drive $cell]
+    if {$drive >= $target && ($choice eq "" || $drive < [cell_drive $choice])} {
+      set choice $cell
+    }
+    if {$largest eq "" || $drive > [cell_drive $largest]} {
+      set largest $cell
+    }
+  }
+  if {$choice eq ""} {
+    set choice $largest
+  }
+  if {$choice ne "" && $choice ne $master} {
+    replace_cell $inst $choice
+    incr sized
+  }
+}
+puts "hold: [dict size $ratios] drivers of nets over the slew limit on the extraction, $sized sized up"
+
+# Repair the rest on estimated wires
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin 8 -max_buffer_percent 15
