@@ -680,3 +680,27 @@ clocks.
      - 18 router markers, 2 DRC markers beyond a stock block's, 2 LVS shorts
      - 3,572.4
      - top-route-13.rst
+   * - tile-route-4
+     - tile
+     - 8980a1b to c49aa77
+     - views, from synthesis on the RTL of the threshold repair; box capped
+       at the outline, setup repaired in the hold round
+     - +6.8
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 6,143.3
+     - tile-route-4.rst
+   * - tile-route-4 sign-off
+     - tile
+     - 227f5fb
+     - ``SIGNOFF PASS`` in both variants (27 passed each); IR 0.246% and
+       0.247% at 23.73 mW, 0.034% and 0.034% at 4.73 mW
+     - +6.8
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 6,143.3
+     - tile-route-4.rst
