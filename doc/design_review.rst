@@ -392,8 +392,8 @@ Findings on the landed design
        picture draws each tile as its whole box.
      - minor
      - The pictures draw a hardened block by its abstract's OVERLAP shapes,
-       and the README shows the routed tile of run ``tile-route-3`` and the
-       routed top of run ``top-route-12``.
+       and the README shows the routed tile of run ``tile-route-4`` and the
+       routed top of run ``top-route-13``.
      - pictures in ``runs/img/``
    * - C6
      - Hold from the top into a tile reads better through the tile's timing

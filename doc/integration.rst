@@ -171,15 +171,15 @@ power taken from their own runs of the same workload.
      - VSS drop
      - run
    * - tile, functional
-     - 23.36 mW
-     - 0.199%
-     - 0.217%
-     - tile-route-3
+     - 23.73 mW
+     - 0.246%
+     - 0.247%
+     - tile-route-4
    * - tile, shift
-     - 4.62 mW
-     - 0.063%
-     - 0.049%
-     - tile-route-3
+     - 4.73 mW
+     - 0.034%
+     - 0.034%
+     - tile-route-4
    * - top, functional
      - 202.41 mW, 15.52 mW of it in the top's own cells
      - 1.32%
@@ -196,7 +196,10 @@ The functional mode sets the worst drop at both levels.
 Not signed off
 --------------
 
-The tile is signed off. The top is not, and ``signoff/pending`` lists each
+The tile is signed off (run ``tile-route-4``). The top is not: no top has
+been finished on that tile, and the top rows above and the figures below
+come from run ``top-route-13``, on the tile before the threshold repair,
+whose votes let the thresholds run away. ``signoff/pending`` lists each
 miss with its figure. On the final database of run ``top-route-13``, setup
 is met in every mode and corner and hold in shift; hold misses by 0.3 ps at
 SS in func and 0.5 ps in capture on one port path (``eq_data[696]``), which
@@ -204,5 +207,6 @@ flat timing of both netlists reads at -7.5 ps at FF; six pins miss the slew
 limit at SS; and the route leaves 18 markers at the tiles' walls, which
 sign-off reads as 2 DRC markers beyond a stock block's and 2 LVS shorts.
 The port-register skew and the ``rtl`` check pass. ``make views`` wrote and
-checked the views of both levels from these final databases. Treat the
-top's views as preliminary until these misses close.
+checked the views of both levels from these final databases. Those views
+are of the earlier tile; do not use them. The tile's own views (LEF, GDS and
+Liberty) are those of ``tile-route-4``, with the same outline and pins.
