@@ -55,3 +55,60 @@ Clock tree and global route
    * - slew and capacitance misses on the guides
      - 26
      - 10
+
+Detailed route
+--------------
+
+The route (six passes, twelve threads, 47 minutes) went::
+
+   route passes, top-route-14:  11832 2277 1884 175 107 74
+   route passes, top-route-13:  11515 2589 2360 328 202 189
+
+.. list-table::
+   :header-rows: 1
+
+   * - markers after six passes
+     - top-route-13
+     - top-route-14
+   * - all
+     - 189
+     - 74
+   * - M6 shorts
+     - 67
+     - 37
+   * - within 2 um of a tile's vertical edge
+     - 65
+     - 43
+
+The strips took the markers of the open walls' length down, and those left
+gather where the wall meets the notch's ceiling: 16 of the M6 shorts lie at
+x = 207.6 to 209.3 um and y = 54.2 to 57.3 um, just inside the corner of
+tile 1's L (its wall at x = 209.304 um, the notch's ceiling at about
+52.9 um), and 13 at the wall of tiles 2 and 5 at x = 413.2 to 413.4 um near
+the ceilings at y = 54 and 150 um. Each is a top wire on M6 that starts
+inside the L and meets the tile's VDD or VSS rail. The strips run along the
+vertical edges only, so a wire can still drop from M7 over the body just
+above the ceiling. Not tried yet: a strip along each ceiling as well.
+
+The extraction before the rounds::
+
+   finish: 26782 cells, 3482.0 um2, LVT 26576, RVT 0, SLVT 206 (0.8%)
+   finish: slow setup WNS -37.6 ps, TNS -440.1 ps, hold WNS 10.6 ps, TNS 0.0 ps
+   finish: fast setup WNS 153.6 ps, TNS 0.0 ps, hold WNS -10.3 ps, TNS -823.2 ps
+
+against -51.8 ps, +11.6 ps and -10.3 ps on ``top-route-13``.
+
+The functional round
+--------------------
+
+Its first try stopped on a pin without an access point, as the rule allows::
+
+   hold: stopped at u_dist67/blk_data\[252\]$_DFF_P_/SE without an access point, net2304 written to build/eec_top/reports/hold_func_access_nets.txt
+
+make ran it again from its input with that net unrouted. The new sizing
+step and the repair::
+
+   hold: 37 drivers of nets over the slew limit on the extraction, 31 sized up
+   hold: func round slow setup WNS 3.2 ps, TNS 0.0 ps, hold WNS 3.4 ps, TNS 0.0 ps
+   hold: func round fast setup WNS 183.3 ps, TNS 0.0 ps, hold WNS 1.9 ps, TNS 0.0 ps
+   hold: 620 new cells, 46 resized or moved, 729 nets unrouted
