@@ -81,11 +81,11 @@ The route (six passes, twelve threads, 47 minutes) went::
      - 43
 
 The strips took the markers of the open walls' length down, and those left
-gather where the wall meets the notch's ceiling: 16 of the M6 shorts lie at
-x = 207.6 to 209.3 um and y = 54.2 to 57.3 um, just inside the corner of
+gather where the wall meets the notch's ceiling: 15 of the 37 M6 shorts lie
+at x = 207.6 to 209.3 um and y = 54.2 to 57.3 um, just inside the corner of
 tile 1's L (its wall at x = 209.304 um, the notch's ceiling at about
-52.9 um), and 13 at the wall of tiles 2 and 5 at x = 413.2 to 413.4 um near
-the ceilings at y = 54 and 150 um. Each is a top wire on M6 that starts
+52.9 um), 3 more at the same wall near y = 153 um, and 15 at the wall of
+tiles 2 and 5 at x = 413.2 to 413.4 um near y = 54, 60 and 150 um. Each is a top wire on M6 that starts
 inside the L and meets the tile's VDD or VSS rail. The strips run along the
 vertical edges only, so a wire can still drop from M7 over the body just
 above the ceiling. Not tried yet: a strip along each ceiling as well.
