@@ -704,3 +704,15 @@ clocks.
      - 0
      - 6,143.3
      - tile-route-4.rst
+   * - top-route-14
+     - top
+     - 227f5fb
+     - functional repair round and its extraction, on tile-route-4, with M7
+       strips along the tiles' edges; shift round not finished
+     - +5.4
+     - 0
+     - -9.0 (FF)
+     - 0
+     - 74 router markers after the route, 19 after the functional round
+     - 3,546.1
+     - top-route-14.rst

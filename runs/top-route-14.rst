@@ -112,3 +112,24 @@ step and the repair::
    hold: func round slow setup WNS 3.2 ps, TNS 0.0 ps, hold WNS 3.4 ps, TNS 0.0 ps
    hold: func round fast setup WNS 183.3 ps, TNS 0.0 ps, hold WNS 1.9 ps, TNS 0.0 ps
    hold: 620 new cells, 46 resized or moved, 729 nets unrouted
+
+The round's route ran six passes (1,957, 350, 302, 38, 19, 19 markers),
+against 33 left by the same round on ``top-route-13``. The extraction after
+it::
+
+   finish: 27399 cells, 3546.1 um2, LVT 27193, RVT 0, SLVT 206 (0.8%)
+   finish: slow setup WNS 5.4 ps, TNS 0.0 ps, hold WNS 0.7 ps, TNS 0.0 ps
+   finish: fast setup WNS 187.6 ps, TNS 0.0 ps, hold WNS -9.0 ps, TNS -95.2 ps
+
+against +6.6 ps, +7.7 ps and -2.3 ps on ``top-route-13``. These figures are
+in the flow's view of func, with 19 ps more hold uncertainty at the tiles'
+clock pins; the FF hold miss has not been traced to its paths.
+
+Not finished
+------------
+
+The shift round started on this extraction and had not finished at this
+record's commit, so the skew stage, fill, the final extraction, GDS, the
+views, sign-off and the project's own checks have not run on this top. A
+stop ends the round; make starts it again from the functional round's
+extraction, whose stamps hold.
