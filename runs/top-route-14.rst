@@ -133,3 +133,10 @@ record's commit, so the skew stage, fill, the final extraction, GDS, the
 views, sign-off and the project's own checks have not run on this top. A
 stop ends the round; make starts it again from the functional round's
 extraction, whose stamps hold.
+
+.. image:: img/top_route14_func.png
+   :width: 600
+   :alt: top after the functional round, cells coloured by unit, tiles drawn as their L outlines
+
+The database after the functional round (``5_4_hold.odb``), drawn by
+``flow/report/dump_boxes.py`` and ``flow/report/layout_image.py``.
