@@ -1,5 +1,5 @@
 Run tile-route-4: the tile on the RTL of the threshold-vote repair
-=================================================================
+==================================================================
 
 The slicer thresholds ran away from their clusters. Each threshold vote took
 ``sgn(e[p])`` over the samples decided on either side of the threshold, and
@@ -170,5 +170,5 @@ for each variant, beside the top's stages) wrote its figures to
      - 12,518 um2
      - the same
 
-The runs took 33 minutes side by side. DRC and LVS pass in both, with no
+The two variants ran side by side in 33 minutes. ``signoff run signoff/eec_tile.toml --release`` at commit 227f5fb (workload variant, three cores) gives ``SIGNOFF PASS eec_tile-func: 28 passed``. DRC and LVS pass in both, with no
 short and no open over 47,556 nets.

@@ -128,8 +128,8 @@ clock pins; the FF hold miss has not been traced to its paths.
 Not finished
 ------------
 
-The shift round started on this extraction and had not finished at this
-record's commit, so the skew stage, fill, the final extraction, GDS, the
+The shift round started on this extraction, and its route's first pass left
+806 markers in 14 minutes. It had not finished at this record's commit, so the skew stage, fill, the final extraction, GDS, the
 views, sign-off and the project's own checks have not run on this top. A
 stop ends the round; make starts it again from the functional round's
 extraction, whose stamps hold.
