@@ -248,5 +248,86 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 
+# Slow the buffers on the paths that still miss hold at FF
+# The functional round times its hold buffers on estimated wires, and on the extraction after its route some
+# port paths came out short at FF (run top-route-14: -9.0 ps from eq_data[185] into u_dist01, whose leaf is
+# 99 ps late). An LVT buffer on such a path is swapped to RVT, which needs no new routing, working back from
+# the endpoint until it has 2 ps of hold slack, which leaves room for the final stage's fill and extraction.
+# A swap is kept where the endpoint gains and no worst slack (setup at SS, hold at SS and FF) goes below zero
+# or its value before.
+proc worst_slacks {} {
+  list [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]
+}
+
+proc endpoint_hold {pin} {
+  set ends [find_timing_paths -path_delay min -corner fast -to $pin -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "skew: no hold path to [get_full_name $pin] at FF"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+
+set hold_target 2.0
+set slacks [worst_slacks]
+set hold_start $slacks
+set misses [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target]
+puts [format "skew: %d endpoints under %.1f ps of hold at FF, the worst %.1f ps" [llength $misses] $hold_target \
+  [lindex $slacks 2]]
+
+# Read every path's endpoint and buffers first, since a swap frees the path objects
+set candidates {}
+foreach path_end $misses {
+  set buffers {}
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {[regexp {^BUF[^_]+_ASAP7_75t_L$} [get_name [$inst cell]]] && [get_full_name $pin] eq "[get_full_name $inst]/Y"} {
+      lappend buffers $inst
+    }
+  }
+  lappend candidates [list [get_property $path_end endpoint] $buffers]
+}
+set hold_swaps 0
+set hold_trials 0
+set short 0
+foreach entry $candidates {
+  lassign $entry endpoint buffers
+  set slack [endpoint_hold $endpoint]
+  foreach cell $buffers {
+    if {$slack >= $hold_target} {
+      break
+    }
+    set master [get_name [$cell cell]]
+    if {![regexp {^(BUF[^_]+_ASAP7_75t)_L$} $master -> base]} {
+      continue
+    }
+    replace_cell $cell ${base}_R
+    incr hold_trials
+    set trial [worst_slacks]
+    set trial_slack [endpoint_hold $endpoint]
+    set kept [expr {$trial_slack > $slack + 0.1}]
+    foreach new $trial old $slacks {
+      if {$new < min($old, 0.0) - 0.1} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      set slacks $trial
+      set slack $trial_slack
+      incr hold_swaps
+    } else {
+      replace_cell $cell $master
+    }
+  }
+  if {$slack < $hold_target} {
+    incr short
+    puts [format "skew: %s keeps %.1f ps of hold at FF" [get_full_name $endpoint] $slack]
+  }
+}
+puts [format "skew: %d buffers to RVT in %d trials, %d endpoints under %.1f ps left" $hold_swaps $hold_trials $short $hold_target]
+foreach corner {slow fast} {
+  puts [format "skew: %s setup WNS %.1f ps, hold WNS %.1f ps, after the swaps" $corner \
+    [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
+}
+
 write_db $::env(SKEW_OUTPUT)
 puts "skew: wrote $::env(SKEW_OUTPUT)"
