@@ -248,33 +248,120 @@ foreach corner {slow fast} {
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
 }
 
+# Speed the cells of paths that miss setup at SS
+# The shift round lays nets of the functional mode again, and on the extraction after it a few paths missed
+# setup at SS (run top-route-14: -13.3 ps into u_adapt/live_t[5], through an INVx1 with 18 fF of load). A cell
+# on such a path is swapped from LVT to SLVT, which keeps its footprint and needs no new routing, slowest stage
+# first, until the endpoint has 2 ps of setup slack. A swap is kept where the endpoint gains and no worst slack
+# (setup at SS, hold at SS and FF) goes below zero or its value before. Flops stay LVT.
+proc worst_slacks {} {
+  list [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]
+}
+
+# An endpoint can end paths of several groups (u_adapt's registers also end max-delay paths from pclk), so the
+# least slack over every group's worst path is taken.
+proc endpoint_slack {pin corner kind} {
+  set ends [find_timing_paths -path_delay $kind -corner $corner -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    error "skew: no $kind path to [get_full_name $pin] at $corner"
+  }
+  set least ""
+  foreach path_end $ends {
+    set slack [get_property $path_end slack]
+    if {$least eq "" || $slack < $least} {
+      set least $slack
+    }
+  }
+  return $least
+}
+
+# Swap each cell of a list to its flavour while the endpoint gains and stop at the target
+proc swap_flavour {endpoint cells corner kind flavour target} {
+  upvar slacks slacks
+  set slack [endpoint_slack $endpoint $corner $kind]
+  set swaps 0
+  foreach cell $cells {
+    if {$slack >= $target} {
+      break
+    }
+    set master [get_name [$cell cell]]
+    if {![regexp {^(.+_ASAP7_75t)_L$} $master -> base] || ![llength [get_lib_cells -quiet ${base}_$flavour]]} {
+      continue
+    }
+    replace_cell $cell ${base}_$flavour
+    set trial [worst_slacks]
+    set trial_slack [endpoint_slack $endpoint $corner $kind]
+    set kept [expr {$trial_slack > $slack + 0.1}]
+    foreach new $trial old $slacks {
+      if {$new < min($old, 0.0) - 0.1} {
+        set kept 0
+      }
+    }
+    if {$kept} {
+      set slacks $trial
+      set slack $trial_slack
+      incr swaps
+    } else {
+      replace_cell $cell $master
+    }
+  }
+  return [list $swaps $slack]
+}
+
+set slacks [worst_slacks]
+set setup_target 2.0
+set misses [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target]
+puts [format "skew: %d endpoints under %.1f ps of setup at SS, the worst %.1f ps" [llength $misses] $setup_target \
+  [lindex $slacks 0]]
+
+# Read every path's endpoint and cells first, slowest stage first, since a swap frees the path objects
+set candidates {}
+foreach path_end $misses {
+  set stages {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst [$pin instance]
+    if {$previous ne "" && [get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend stages [list [expr {$arrival - $previous}] $inst]
+    }
+    set previous $arrival
+  }
+  set cells {}
+  foreach stage [lsort -real -decreasing -index 0 $stages] {
+    set cell [lindex $stage 1]
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+      lappend cells $cell
+    }
+  }
+  lappend candidates [list [get_property $path_end endpoint] $cells]
+}
+set setup_swaps 0
+set short 0
+foreach entry $candidates {
+  lassign $entry endpoint cells
+  lassign [swap_flavour $endpoint $cells slow max SL $setup_target] swaps slack
+  incr setup_swaps $swaps
+  if {$slack < $setup_target} {
+    incr short
+    puts [format "skew: %s keeps %.1f ps of setup at SS" [get_full_name $endpoint] $slack]
+  }
+}
+puts [format "skew: %d cells to SLVT, %d endpoints under %.1f ps of setup left" $setup_swaps $short $setup_target]
+
 # Slow the buffers on the paths that still miss hold at FF
 # The functional round times its hold buffers on estimated wires, and on the extraction after its route some
 # port paths came out short at FF (run top-route-14: -9.0 ps from eq_data[185] into u_dist01, whose leaf is
 # 99 ps late). An LVT buffer on such a path is swapped to RVT, which needs no new routing, working back from
 # the endpoint until it has 2 ps of hold slack, which leaves room for the final stage's fill and extraction.
-# A swap is kept where the endpoint gains and no worst slack (setup at SS, hold at SS and FF) goes below zero
-# or its value before.
-proc worst_slacks {} {
-  list [worst_slack -corner slow -max] [worst_slack -corner slow -min] [worst_slack -corner fast -min]
-}
-
-proc endpoint_hold {pin} {
-  set ends [find_timing_paths -path_delay min -corner fast -to $pin -endpoint_path_count 1]
-  if {![llength $ends]} {
-    error "skew: no hold path to [get_full_name $pin] at FF"
-  }
-  return [get_property [lindex $ends 0] slack]
-}
-
+# The same rule keeps a swap.
 set hold_target 2.0
-set slacks [worst_slacks]
-set hold_start $slacks
 set misses [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_target]
 puts [format "skew: %d endpoints under %.1f ps of hold at FF, the worst %.1f ps" [llength $misses] $hold_target \
   [lindex $slacks 2]]
 
-# Read every path's endpoint and buffers first, since a swap frees the path objects
+# Read every path's endpoint and buffers first
 set candidates {}
 foreach path_end $misses {
   set buffers {}
@@ -287,43 +374,17 @@ foreach path_end $misses {
   lappend candidates [list [get_property $path_end endpoint] $buffers]
 }
 set hold_swaps 0
-set hold_trials 0
 set short 0
 foreach entry $candidates {
   lassign $entry endpoint buffers
-  set slack [endpoint_hold $endpoint]
-  foreach cell $buffers {
-    if {$slack >= $hold_target} {
-      break
-    }
-    set master [get_name [$cell cell]]
-    if {![regexp {^(BUF[^_]+_ASAP7_75t)_L$} $master -> base]} {
-      continue
-    }
-    replace_cell $cell ${base}_R
-    incr hold_trials
-    set trial [worst_slacks]
-    set trial_slack [endpoint_hold $endpoint]
-    set kept [expr {$trial_slack > $slack + 0.1}]
-    foreach new $trial old $slacks {
-      if {$new < min($old, 0.0) - 0.1} {
-        set kept 0
-      }
-    }
-    if {$kept} {
-      set slacks $trial
-      set slack $trial_slack
-      incr hold_swaps
-    } else {
-      replace_cell $cell $master
-    }
-  }
+  lassign [swap_flavour $endpoint $buffers fast min R $hold_target] swaps slack
+  incr hold_swaps $swaps
   if {$slack < $hold_target} {
     incr short
     puts [format "skew: %s keeps %.1f ps of hold at FF" [get_full_name $endpoint] $slack]
   }
 }
-puts [format "skew: %d buffers to RVT in %d trials, %d endpoints under %.1f ps left" $hold_swaps $hold_trials $short $hold_target]
+puts [format "skew: %d buffers to RVT, %d endpoints under %.1f ps of hold left" $hold_swaps $short $hold_target]
 foreach corner {slow fast} {
   puts [format "skew: %s setup WNS %.1f ps, hold WNS %.1f ps, after the swaps" $corner \
     [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
