@@ -706,13 +706,14 @@ clocks.
      - tile-route-4.rst
    * - top-route-14
      - top
-     - 227f5fb
-     - functional repair round and its extraction, on tile-route-4, with M7
-       strips along the tiles' edges; shift round not finished
-     - +5.4
+     - 227f5fb, 7f0da64
+     - final database and GDS by make, on tile-route-4, with M7 strips along
+       the tiles' edges and Vt swaps for setup and hold in the skew stage
+     - +3.6
      - 0
-     - -9.0 (FF)
+     - +2.2 (FF)
      - 0
-     - 74 router markers after the route, 19 after the functional round
-     - 3,546.1
+     - 74 router markers after the route, 19 after the functional round, 7
+       after the shift round
+     - 3,553.0
      - top-route-14.rst
