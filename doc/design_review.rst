@@ -340,11 +340,13 @@ Findings on the landed design
        ``u_dist01`` at x = 106 um hung from a branch point at x = 403 um
        (run ``top-route-13``, tree stage). At an unbalance ratio of 0.8 the
        tree stage has no port register over 44.4 ps from the mean (134 at
-       0.6) and meets hold at both corners. Open: the same after the route
-       and the rounds, and the shift of hold between the tree and the
-       extracted route, which no run of the current flow has measured.
-     - run ``top-route-11``, tree stage at both margins; run
-       ``top-route-12``, skew stage and sign-off
+       0.6) and meets hold at both corners. Open: after the route and the
+       rounds of run ``top-route-14``, two leaves (``clknet_leaf_103``
+       and ``clknet_leaf_0``) come out late again, and
+       sign-off reads 32 port registers up to 56.0 ps from the mean at FF;
+       the skew stage's Vt swaps reach the top of their branches.
+     - run ``top-route-11``, tree stage at both margins; runs
+       ``top-route-12`` and ``top-route-14``, skew stage and sign-off
    * - C3
      - The specification did not say how the tester drives and strobes the
        scan ports, and hold from ``scan_in`` into the tiles' chain heads
@@ -393,7 +395,7 @@ Findings on the landed design
      - minor
      - The pictures draw a hardened block by its abstract's OVERLAP shapes,
        and the README shows the routed tile of run ``tile-route-4`` and the
-       routed top of run ``top-route-13``.
+       routed top of run ``top-route-14``.
      - pictures in ``runs/img/``
    * - C6
      - Hold from the top into a tile reads better through the tile's timing

@@ -181,32 +181,30 @@ power taken from their own runs of the same workload.
      - 0.034%
      - tile-route-4
    * - top, functional
-     - 202.41 mW, 15.52 mW of it in the top's own cells
-     - 1.32%
-     - 1.02%
-     - top-route-13
+     - 205.06 mW in all
+     - 1.34%
+     - 1.04%
+     - top-route-14
    * - top, shift
-     - 41.30 mW in all
-     - 0.39%
+     - 42.12 mW in all
+     - 0.37%
      - 0.55%
-     - top-route-13
+     - top-route-14
 
 The functional mode sets the worst drop at both levels.
 
 Not signed off
 --------------
 
-The tile is signed off (run ``tile-route-4``). The top is not: no top has
-been finished on that tile, and the top rows above and the figures below
-come from run ``top-route-13``, on the tile before the threshold repair,
-whose votes let the thresholds run away. ``signoff/pending`` lists each
-miss with its figure. On the final database of run ``top-route-13``, setup
-is met in every mode and corner and hold in shift; hold misses by 0.3 ps at
-SS in func and 0.5 ps in capture on one port path (``eq_data[696]``), which
-flat timing of both netlists reads at -7.5 ps at FF; six pins miss the slew
-limit at SS; and the route leaves 18 markers at the tiles' walls, which
-sign-off reads as 2 DRC markers beyond a stock block's and 2 LVS shorts.
-The port-register skew and the ``rtl`` check pass. ``make views`` wrote and
-checked the views of both levels from these final databases. Those views
-are of the earlier tile; do not use them. The tile's own views (LEF, GDS and
-Liberty) are those of ``tile-route-4``, with the same outline and pins.
+The tile is signed off (run ``tile-route-4``). The top is not: its run of
+record, ``top-route-14`` on that tile, gives ``SIGNOFF FAIL``, and
+``signoff/pending`` lists each miss with its figure. On its final database
+setup is met in every mode and corner and hold in shift; hold misses by
+0.8 ps at SS in func and 1.2 ps in capture on one port path
+(``eq_data[699]``); 32 port registers lie up to 51.6 ps at SS and 56.0 ps at
+FF from the mean arrival, against 44.4 ps; one pin, the top clock gate's
+``SE``, misses the slew limit; and the route leaves 7 markers, which
+sign-off reads as 2 LVS shorts, with DRC clean beyond a stock block's. Flat
+timing of both netlists reads setup -1.9 ps at SS in func and hold -1.8 ps
+at FF inside the top. ``make views`` wrote and checked the views of both
+levels from the final databases of ``tile-route-4`` and ``top-route-14``.
