@@ -274,8 +274,11 @@ delay counts from a reference pin whose clock arrives at 492.7 ps at SS
 reference when the SDC is read, and the flow reads it with the test pins
 held, so that OpenSTA times no register behind a stagger gate at that
 moment: the mean is 526.6 ps then and 522.1 ps with the pins free, as the
-flow's view has them afterwards. The flow's repairs therefore see the port
-paths' hold about 10 ps kinder than sign-off does. Not changed yet.
+flow's view has them afterwards. Chosen again after the pins are freed,
+the reference arrives at 482.8 ps and the flow reads the path at -0.77 ps,
+as sign-off does. The flow's repairs therefore see the port paths' hold
+about 10 ps kinder than sign-off. The flow does not choose the reference
+again yet.
 
 The project's own checks on the final netlists at commit 7f0da64:
 ``scan-sim`` PASS on every start (141 chains, 291 clock probes, 396 s),
