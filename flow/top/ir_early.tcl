@@ -72,9 +72,9 @@ puts "ir_early: [dict size $fenced] fenced and [llength $loose] other cells spre
 
 # Estimate the top's own power without its clocks
 # With no tree yet, each clock gate or mux would carry its whole net's switching power at one spot. So the
-# clocks are left out here and every net, clock nets too, toggles in one cycle of five. The clock power,
-# the difference to the estimate with the clocks, is shared out evenly over the registers, where a tree would
-# spend it.
+# clocks are left out here and every net, clock nets too, toggles in one cycle of five. The clock network's own
+# power, the clock group of the estimate with the clocks, is shared out evenly over the registers, where a tree
+# would spend it.
 create_clock -name activity -period 888.8
 set_power_activity -global -activity 0.2 -duty 0.5
 report_power > $reports/ir_early_power_$tag.txt
@@ -85,11 +85,14 @@ foreach line [split [exec cat $reports/ir_early_power_$tag.txt] \n] {
 if {![string is double -strict $data_power]} {
   error "ir_early: no total power in $reports/ir_early_power_$tag.txt"
 }
-set top_power [string trim [exec cat $::env(TOP_POWER_FILE)]]
-set clock_power [expr {$top_power - $data_power}]
-if {$clock_power < 0} {
-  error "ir_early: the estimate without clocks exceeds the one with them"
+set clock_power ""
+foreach line [split [exec cat $reports/top_power.txt] \n] {
+  regexp {^Clock\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> clock_power
 }
+if {![string is double -strict $clock_power]} {
+  error "ir_early: no clock group in $reports/top_power.txt"
+}
+set top_power [expr {$data_power + $clock_power}]
 set registers [all_registers -cells]
 foreach register $registers {
   set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $register] getName] -power [expr {$clock_power / [llength $registers]}]
