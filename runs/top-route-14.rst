@@ -294,6 +294,10 @@ PASS (3,266 scan flops), and ``flat-sta`` FAIL::
    capture  SS           -0.7       -0.7      10.7       0.0           19.0      43.3       none     20.0    10.7
    capture  FF          182.0        0.0      -1.6      -3.9           -1.6      -0.1       none      5.5    -0.9
 
+The slew pin is the top clock gate's ``SE``, tied low by a TIELOx1
+(``u_top_clock_gate/u_icg_13``) that has no larger drive, so the rounds'
+sizing step listed it and could not size it.
+
 Flat timing's setup miss runs from ``eq_valid`` into
 ``u_adapt/next_epoch_odd``; its hold misses from ``eq_data[182]`` into
 ``u_dist01/blk_data[294]``, from ``u_dist45/coef_energy[37]`` into tile 4,
