@@ -128,7 +128,7 @@ clock pins; the FF hold miss has not been traced to its paths.
 Rebuilt to the end
 ------------------
 
-The build folder was gone when the next session began, so make built both
+The build folder was gone after the functional round, so make built both
 levels again from synthesis with the same commits (the tile's flow of
 c49aa77, the top's of 227f5fb). Every figure above, from the tile's cell
 count to the functional round's extraction, came out the same to the last
