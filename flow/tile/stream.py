@@ -44,5 +44,10 @@ for name in orphans:
 if empty or orphans:
     sys.exit(1)
 
-output.write(out_gds)
+# Write no time stamps, so that streaming the same DEF again gives the same bytes, which
+# sign-off's record of the layout names
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+output.write(out_gds, save_options)
 print(f"stream: wrote {out_gds} with {output.cells()} cells")
