@@ -476,8 +476,13 @@ dict for {inst ratio} $ratios {
 puts "hold: [dict size $ratios] drivers of nets over the slew limit on the extraction, $sized sized up"
 
 # Repair the rest on estimated wires
+# Setup repair removes no buffer. Removing one joins two routed nets into one that the round estimates from its
+# pins and routes again: in the functional round of run top-route-16 it removed 93 buffers, among them the long-wire
+# buffer wire2597 between wire2598 and u_dist23/blk_data[20], whose joined net the route then laid 189 um long
+# (90 um before), and the round's extraction read -64.1 ps of setup at SS there (111.7 ps on that wire, 338 ps of
+# slew), where the round's estimate had read +5.2 ps for the worst path.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 8 -max_buffer_percent 15
 report_slack "$mode round"
 

@@ -70,7 +70,8 @@ endef
 
 # Run a repair round, again from its input while it stops on a pin without an access point
 # hold.tcl then lists the pin's net in the round's access file, which the next attempt unroutes from the start;
-# three attempts at most. The access file stays with the reports, so a round that is run again uses it at once.
+# three attempts at most. Each round's rule deletes the access file first, so that a round run again on a new
+# input does not unroute the nets that an attempt on an earlier input listed.
 define top_round
 	@mkdir -p $(TOP_LOGS) $(TOP_REPORTS)
 	@echo "== top $(1)"
@@ -270,6 +271,7 @@ $(TOP)/stamps/hold.md5: $(TOP_EXTRACT) flow/top/hold.tcl flow/sdc/eec_top.flow.s
 	$(checksum)
 
 $(TOP)/5_4_hold.odb: $(TOP)/stamps/hold.md5
+	@rm -f $(TOP_REPORTS)/hold_func_access_nets.txt
 	$(call top_round,5_4_hold,HOLD_MODE=func HOLD_INPUT=$(TOP)/5_3_extract.odb HOLD_SPEF=$(TOP)/5_3_extract HOLD_OUTPUT=$@ \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
 
@@ -296,6 +298,7 @@ $(TOP)/stamps/shift.md5: $(TOP_EXTRACT_FUNC) flow/top/hold.tcl $(TOP_SDC_SHIFT) 
 	$(checksum)
 
 $(TOP)/5_5_shift.odb: $(TOP)/stamps/shift.md5
+	@rm -f $(TOP_REPORTS)/hold_shift_access_nets.txt
 	$(call top_round,5_5_shift,HOLD_MODE=shift HOLD_INPUT=$(TOP)/5_4_extract.odb HOLD_SPEF=$(TOP)/5_4_extract HOLD_OUTPUT=$@ \
 	  TOP_DRT_END_ITER=$(TOP_SHIFT_DRT_END_ITER) \
 	  taskset -c $(TOP_ROUTE_CPUS) openroad -no_init -exit -threads $(TOP_ROUTE_THREADS) flow/top/hold.tcl)
