@@ -486,12 +486,21 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer
 repair_timing -hold -hold_margin 8 -max_buffer_percent 15
 report_slack "$mode round"
 
+# A cell's kind without its threshold voltage
+# ASAP7's LVT, RVT and SLVT cells of one kind share their outline and pins, so a cell swapped between them keeps
+# its place and its wires, as the skew stage's swaps do.
+proc cell_kind {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} kind
+  return $kind
+}
+
 # Legalize only the new and resized cells
-# Every other routed cell is locked while they are legalized, so that no routed neighbour moves.
+# Every other routed cell is locked while they are legalized, so that no routed neighbour moves; a cell swapped in
+# threshold voltage alone is locked too.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] \
+  if {[dict exists $before $name] && [cell_kind [lindex [dict get $before $name] 1]] eq [cell_kind [[$inst getMaster] getName]] \
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -510,19 +519,28 @@ global_connect
 # Unroute every net of a new, resized, moved or reconnected cell, and every net of a removed one
 # A removed buffer joins its output's loads to its input's net, whose wires then reach only its old pins: the
 # functional round of run top-route-13 stopped in its detailed route on two such nets (DRT-0206, a pin not
-# visited) when only new, resized and moved cells' nets were unrouted.
+# visited) when only new, resized and moved cells' nets were unrouted. A cell swapped in threshold voltage alone
+# keeps its wires: the functional round of run top-route-17 unrouted the nets of its 245 swapped cells, and the
+# route laid those of wire2548 and wire2547 (eq_data[182] into u_dist23/blk_data[42]) again with 6 fF more each,
+# so that the path read -40.7 ps of setup at SS on the round's extraction, against -10.0 ps before the round.
 set touched [dict create]
 set new_cells 0
 set changed_cells 0
+set swapped_cells 0
 set rewired_cells 0
 set removed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name]} {
+  set previous [expr {[dict exists $before $name] ? [dict get $before $name] : {}}]
+  lassign $previous old_location old_master
+  if {$previous eq {}} {
     incr new_cells
-  } elseif {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  } elseif {$old_location ne [$inst getLocation] || [cell_kind $old_master] ne [cell_kind [[$inst getMaster] getName]]} {
     incr changed_cells
   } else {
+    if {$old_master ne [[$inst getMaster] getName]} {
+      incr swapped_cells
+    }
     # An unchanged cell: only the nets of its pins that were connected again
     set old_nets [dict get $before_nets $name]
     set new_nets [signal_nets $inst]
@@ -563,6 +581,7 @@ dict for {name nets} $before_nets {
     }
   }
 }
+puts "hold: $swapped_cells cells swapped in threshold voltage alone, their wires kept"
 puts "hold: $rewired_cells cells reconnected and $removed_cells removed"
 foreach name $tap_nets {
   dict set touched $name [$block findNet $name]
