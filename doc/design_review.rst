@@ -349,10 +349,16 @@ Findings on the landed design
        50 ps at SS to the far leaves against 27 ps to the near ones. Twice
        the width and spacing on that net and two others (run
        ``top-route-15``) made it slower (63 and 39 ps) and left 39 Rect Only
-       markers on its wide wires, so that step is out again.
+       markers on its wide wires, so that step is out again. On run
+       ``top-route-18`` sign-off reads 44.7 ps at SS and 47.2 ps at FF (9
+       and 48 of 1,252 port registers over), all on three far leaves of that
+       net (``clknet_leaf_0``, ``clknet_leaf_103``, ``clknet_leaf_99``),
+       whose drivers and the levels above are SLVT; moving leaves to a
+       nearer branch's net was probed on estimated wires only, which read
+       the clock nets too slow to judge it, and no run has tried it.
      - run ``top-route-11``, tree stage at both margins; runs
-       ``top-route-12``, ``top-route-14`` and ``top-route-15``, skew stage
-       and sign-off
+       ``top-route-12``, ``top-route-14``, ``top-route-15`` and
+       ``top-route-18``, skew stage and sign-off
    * - C3
      - The specification did not say how the tester drives and strobes the
        scan ports, and hold from ``scan_in`` into the tiles' chain heads
@@ -390,11 +396,25 @@ Findings on the landed design
        reconnected cells as well, and route the unrouted nets with one global
        route: the functional round left 33 markers and the shift round 18,
        setup is met at sign-off in every mode, and the skew stage left no
-       port register over 44.4 ps from the mean. Open: a net that is over the
-       slew limit on its extracted wires is estimated again from its
-       placement by ``repair_design`` and left as it is (six pins at SS).
+       port register over 44.4 ps from the mean. Since run
+       ``top-route-18`` the rounds' setup repair removes no buffer (on run
+       ``top-route-16`` it removed a long-wire buffer, and the joined net
+       was laid 189 um long: -64.1 ps at SS), and a cell swapped in threshold
+       voltage alone keeps its place and wires (on run ``top-route-17`` such
+       nets were laid again with 6 fF more each: -40.7 ps). Open: the
+       rounds' repair times the nets of each cell that it changes on wires
+       estimated from placement, which read long routed nets shorter than
+       their extraction, so the functional round of ``top-route-18`` read
+       +5.0 ps of setup at SS on its estimate and -29.8 ps on its
+       extraction, on input lanes of ``u_dist23``; the skew stage's swaps
+       brought that to -11.7 ps. A net over the slew limit on its extracted
+       wires is estimated again from its placement by ``repair_design`` and
+       left as it is, and the rounds cannot size a tile's output: on
+       ``top-route-18`` six inputs of long-wire buffers on 200 um nets from
+       tiles 1 and 3 read up to 388.7 ps against 320 ps.
      - runs ``top-route-12`` and ``top-route-13``, both rounds and the skew
-       stage
+       stage; runs ``top-route-16`` to ``top-route-18``, the functional
+       round's extraction
    * - C5
      - The README's tile picture is of run ``tile-route-2``, and the top's
        picture draws each tile as its whole box.
@@ -436,12 +456,13 @@ Findings on the landed design
        its net into the view's lumped pin. The flow's constraints
        (``flow/sdc/eec_top.flow.sdc``) now give 32 ps beyond the 8 ps, and
        on the final top of run ``top-route-15`` flat timing reads hold from
-       the top into the tiles at +14.4 ps at FF. Open: on that run, hold
-       from tile 1 into ``u_dist01/vote_sum[15]`` reads -19.5 ps flat (-0.1 ps
-       on ``top-route-14``), behind the late leaves of row C2.
+       the top into the tiles at +14.4 ps at FF. On the final top of run
+       ``top-route-18`` flat timing reads hold met in every mode: from the
+       top into the tiles +14.3 ps, from the tiles into the top +6.5 ps and
+       inside the top +8.5 ps at FF.
      - flat timing (``make flat-sta``) on runs ``top-route-12`` to
-       ``top-route-15``; views written both ways at FF in sessions of their
-       own; the FF view of the tile rebuilt at 6fe5c17
+       ``top-route-15`` and ``top-route-18``; views written both ways at FF
+       in sessions of their own; the FF view of the tile rebuilt at 6fe5c17
 
 Review of the narrowed coefficient offer
 ----------------------------------------

@@ -732,3 +732,42 @@ clocks.
        48 after the shift round (39 Rect Only on a widened net)
      - 3,822.6
      - top-route-15.rst
+   * - top-route-16
+     - top
+     - d7f1eee
+     - functional round's extraction, on the routed top of top-route-15;
+       stopped in the shift round (setup repair removed 93 buffers)
+     - -64.1
+     - -117.6
+     - -5.2 (FF)
+     - 0
+     -
+     - 3,814.1
+     - top-route-18.rst
+   * - top-route-17
+     - top
+     - 7d2be89
+     - functional round's extraction, on the routed top of top-route-15,
+       no buffer removed; stopped in the shift round (the nets of Vt-swapped
+       cells laid again)
+     - -37.2
+     - -283.8
+     - -5.2 (FF)
+     - 0
+     -
+     - 3,824.6
+     - top-route-18.rst
+   * - top-route-18
+     - top
+     - 710d994
+     - final database and GDS by make, on tile-route-4 and the routed top
+       of top-route-15, with rounds that remove no buffer and keep the wires
+       of Vt-swapped cells
+     - -11.7
+     - -11.7
+     - +2.3 (FF)
+     - 0
+     - 51 router markers after the route, 21 after the functional round, 4
+       after the shift round
+     - 3,829.0
+     - top-route-18.rst
