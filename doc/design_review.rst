@@ -421,7 +421,7 @@ Findings on the landed design
      - minor
      - The pictures draw a hardened block by its abstract's OVERLAP shapes,
        and the README shows the routed tile of run ``tile-route-4`` and the
-       routed top of run ``top-route-14``.
+       routed top of run ``top-route-18``.
      - pictures in ``runs/img/``
    * - C6
      - Hold from the top into a tile reads better through the tile's timing

@@ -184,15 +184,15 @@ power taken from their own runs of the same workload.
      - 0.034%
      - tile-route-4
    * - top, functional
-     - 205.06 mW in all
-     - 1.34%
+     - 206.88 mW in all
+     - 1.35%
      - 1.04%
-     - top-route-14
+     - top-route-18
    * - top, shift
-     - 42.12 mW in all
-     - 0.37%
+     - 42.41 mW in all
+     - 0.38%
      - 0.55%
-     - top-route-14
+     - top-route-18
 
 The functional mode sets the worst drop at both levels.
 
@@ -200,14 +200,15 @@ Not signed off
 --------------
 
 The tile is signed off (run ``tile-route-4``). The top is not: its run of
-record, ``top-route-14`` on that tile, gives ``SIGNOFF FAIL``, and
-``signoff/pending`` lists each miss with its figure. On its final database
-setup is met in every mode and corner and hold in shift; hold misses by
-0.8 ps at SS in func and 1.2 ps in capture on one port path
-(``eq_data[699]``); 32 port registers lie up to 51.6 ps at SS and 56.0 ps at
-FF from the mean arrival, against 44.4 ps; one pin, the top clock gate's
-``SE``, misses the slew limit; and the route leaves 7 markers, which
-sign-off reads as 2 LVS shorts, with DRC clean beyond a stock block's. Flat
-timing of both netlists reads setup -1.9 ps at SS in func and hold -1.8 ps
-at FF inside the top. ``make views`` wrote and checked the views of both
-levels from the final databases of ``tile-route-4`` and ``top-route-14``.
+record, ``top-route-18`` on that tile, gives ``SIGNOFF OPEN``, and
+``signoff/pending`` lists each open check with its figure. On its final
+database hold is met in every mode and corner; setup misses by 10.3 ps at SS
+in func and 10.1 ps in capture on one input path (``eq_data[157]`` into
+``u_dist23``); 9 port registers at SS and 48 at FF lie up to 44.7 and 47.2
+ps from the mean arrival, against 44.4 ps; six inputs of long-wire buffers
+on nets from tiles 1 and 3 miss the slew limit at SS; and the route leaves
+4 markers, which sign-off reads as 1 LVS short, with DRC passing. Flat
+timing of both netlists reads hold met in every mode and setup -26.2 ps at
+SS in func on input lanes of ``u_dist23``. ``make views`` wrote and checked
+the views of both levels from the final databases of ``tile-route-4`` and
+``top-route-18``.
